@@ -60,9 +60,14 @@ export MAX_ROUTING_LAYER = M7
 # repair at global route is the project's own, bounded like the tree's
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SF_FLOW)/grt_post.tcl
-# the router stops after 20 of its 64 rounds, and what is left is counted
-# at sign-off
-export DETAILED_ROUTE_END_ITERATION = 20
+# The router's first round took 74 minutes and 38 GB on 8 threads in run
+# 008 and left 40,006 violations, so a whole pass (tree, routing, GDS and
+# the sign-off run) fits one working day only with that round alone. What is
+# left is counted at sign-off. Antenna repair after routing would rerun the
+# router for each round of diodes, so it waits for a routable floorplan too;
+# the global route's antenna repair still runs.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export HOLD_SLACK_MARGIN = 10
 
