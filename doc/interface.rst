@@ -120,7 +120,8 @@ Lookup result
    * - 17:13
      - ``location``
      - Way (bits 15:13, bits 17:16 zero) when found in the set, victim-buffer
-       entry index when found in the victim buffer. Zero when not tracked.
+       entry index (bits 16:13, bit 17 zero) when found in the victim buffer.
+       Zero when not tracked.
    * - 19:18
      - ``state``
      - State before the update: 0 Invalid, 1 Shared, 2 Unique.
@@ -211,7 +212,7 @@ Back-invalidation
      - Target clusters, bit N for cluster N. Never zero.
    * - 66:62
      - ``tag``
-     - Drain tag, the victim-buffer entry index.
+     - Drain tag, the victim-buffer entry index (bit 66 zero).
    * - 69:67
      - ``generation``
      - The entry's generation: the count, modulo 8, of drains started on
