@@ -571,7 +571,18 @@ Power grid
 
 The standard-cell rails are on M1 and M2. The mesh is on M8 (horizontal) and
 M9 (vertical), reached from the rails and from the macros' M4 supply pins by
-via stacks. No signal is routed above M7. The chip feeds each rail at bumps
+via stacks. No signal is routed above M7. The M9 straps stand in pairs,
+2.05 um wide, over each macro's centre and in each gap, among them one pair
+in each pin channel. M8 straps, 0.36 um wide on a 2.16 um pitch, span the
+band, each centred on a rail of its own net so that the other net's rail
+stacks clear it. Across the macro row, where the macros' own stacks stand on
+a 0.768 um grid and the rail stacks on a 0.54 um grid, one M8 strap lies over
+each rail, narrowed or shifted where a stack of the other net comes close.
+These straps join each pin channel's pair to the pairs over the macros. In a
+scratch analysis at SS on the tree database of run 008b they brought the
+worst drop from 88 to 35 mV on VDD and from 109 to 40 mV on VSS, still above
+the limit; the worst points are then single high-power rows between M9
+pairs 17 um apart. The chip feeds each rail at bumps
 50 um apart, which gives 20 to 30 feed points a rail over the core,
 depending on where the bump grid falls. Each is modelled as a point over its
 pad. These points are the sources of the static
