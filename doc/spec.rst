@@ -729,14 +729,19 @@ holdings of its own cluster models. Its runs are these.
      - ``lk_rsp_ready`` low for long spells while lines become victims, no
        back-invalidation ahead of a result of its line.
    * - ``+test=credits``
-     - Snoop credits starved and returned late, a full ack buffer.
+     - Snoop credits starved and returned late, the mesh stop's ack credits
+       exhausted by a mesh stop that counts returned credits late, each ack
+       credit back two cycles after its acknowledgment or one after the
+       previous credit.
    * - ``+test=victim_full``
      - A full victim buffer under sustained misses, freed entries given to
        the oldest lookup parked for space.
    * - ``+test=drain``
      - One drain for each watermark crossing, swap back of a recent victim,
        a park and a free in one cycle, an acknowledgment and a lookup on one
-       entry in one cycle, dropped acknowledgments.
+       entry in one cycle, dropped acknowledgments, lookups parked on each
+       draining entry and released seven cycles after the ack credit that
+       frees it.
    * - ``+test=registers``
      - Reset values, accesses and errors of every register, counter
        saturation, a write and an increment in one cycle.

@@ -646,6 +646,11 @@ package sf_ref_model_pkg;
         else if (!last_drain_free.exists(l.line) || last_drain_free[l.line] < l.accepted)
           error($sformatf("id %0d line %h reports drain_wait with no drain of the line ending after its acceptance",
                           id, l.line));
+        // The wait clears in the cycle in which the entry is seen free, which is the cycle of the ack
+        // credit, and the lookup is granted in the next, so its result is at least LATENCY later.
+        else if (now < last_drain_free[l.line] + LATENCY)
+          error($sformatf("id %0d line %h answered %0d cycles after its drain ended, before a new grant could",
+                          id, l.line, now - last_drain_free[l.line]));
       end
 
       // safety: every real holder is reported

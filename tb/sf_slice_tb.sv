@@ -129,6 +129,8 @@ module sf_slice_tb;
   int credits_to_return = 0;
   int extra_credits = 0;
   longint accepted_count = 0;
+  longint ack_credits_back[$];
+  longint ack_credits_due[$];
   int ack_credit_stalls = 0;
   int ack_credits_low = ACK_CREDITS;
   longint last_snoop_cycle = 0;
@@ -150,6 +152,8 @@ module sf_slice_tb;
   int ack_delay_min = 10;
   int ack_delay_max = 60;
   bit ack_hold = 0;
+  int ack_credit_lag = 0;
+  bit hold_all_acks = 0;
   bit hold_line_acks = 0;
   bit [45:0] held_ack_line;
   int dirty_percent = 30;
@@ -191,6 +195,8 @@ module sf_slice_tb;
     acks.delete();
     slice_credits = SNOOP_CREDITS;
     ack_credits = ACK_CREDITS;
+    ack_credits_back.delete();
+    ack_credits_due.delete();
     credits_to_return = 0;
     model.reset();
   endfunction
@@ -305,7 +311,8 @@ module sf_slice_tb;
       model.clusters.remove(c, line);
       a.data = ack_word(message[66:62], message[69:67], c[3:0], held && ($urandom_range(0, 99) < dirty_percent), line[10:0]);
       a.line = line;
-      a.due = (hold_line_acks && line == held_ack_line) ? NEVER : cycle + $urandom_range(ack_delay_min, ack_delay_max);
+      a.due = (hold_all_acks || (hold_line_acks && line == held_ack_line)) ? NEVER
+                                                                            : cycle + $urandom_range(ack_delay_min, ack_delay_max);
       acks.push_back(a);
     end
     credits_to_return++;
@@ -373,11 +380,22 @@ module sf_slice_tb;
 
       // credits the slice samples at this edge; one beyond four is ignored
       if (snp_req_crd && slice_credits < SNOOP_CREDITS) slice_credits++;
+
+      // An acknowledgment is taken in the cycle after it arrives, or after the one ahead of it, and
+      // its credit comes back in the next cycle. The mesh stop may count the credit later.
+      if (snp_ack_crd != (ack_credits_due.size() > 0 && ack_credits_due[0] == cycle))
+        fail(snp_ack_crd ? "ack credit returned with no acknowledgment due"
+                         : "ack credit not returned in the cycle after its acknowledgment was taken");
+      if (ack_credits_due.size() > 0 && ack_credits_due[0] <= cycle) void'(ack_credits_due.pop_front());
       if (snp_ack_crd) begin
         model.ack_taken(cycle);
-        ack_credits++;
-        if (ack_credits > ACK_CREDITS) fail("more ack credits returned than acknowledgments sent");
+        ack_credits_back.push_back(cycle + ack_credit_lag);
       end
+      while (ack_credits_back.size() > 0 && ack_credits_back[0] <= cycle) begin
+        void'(ack_credits_back.pop_front());
+        ack_credits++;
+      end
+      if (ack_credits + ack_credits_back.size() > ACK_CREDITS) fail("more ack credits returned than acknowledgments sent");
 
       // lookup channel
       if (lk_req_valid && lk_req_ready) begin
@@ -460,6 +478,11 @@ module sf_slice_tb;
         end
       end
       if (found) begin
+        longint due;
+        due = cycle + 3;
+        if (ack_credits_due.size() > 0 && ack_credits_due[ack_credits_due.size() - 1] >= due)
+          due = ack_credits_due[ack_credits_due.size() - 1] + 1;
+        ack_credits_due.push_back(due);
         snp_ack_valid <= 1;
         snp_ack_data <= acks[index].data;
         model.ack_sent(acks[index].data);
@@ -1226,15 +1249,38 @@ module sf_slice_tb;
     mesh_delay_min = 2;
     mesh_delay_max = 8;
 
-    // acknowledgments held back and then sent in one burst against the four ack credits
+    // ack burst against a mesh stop that counts returned credits late
+    // At one acknowledgment a cycle the slice returns a credit before the fourth is spent, so only
+    // a late count, as through registers in the mesh, runs the mesh stop out of ack credits.
     ack_hold = 1;
     traffic(1200);
+    ack_credit_stalls = 0;
+    ack_credits_low = ACK_CREDITS;
+    ack_credit_lag = 150;
+    ack_hold = 0;
+    generating = 1;
+    for (int waited = 0; ack_credit_stalls == 0 && waited < 100; waited++) @(negedge clk);
+    verify(ack_credit_stalls > 0, "ack burst never left the mesh stop without an ack credit");
+
+    // the drains wait while no acknowledgment can be sent
+    reg_read(REG_STATUS, status);
+    verify(ack_credits == 0 && ack_credits_back.size() == ACK_CREDITS, "ack credits not all spent during the wait");
+    verify(status[16:12] > 0, "no entry draining while the acknowledgments wait for credits");
+
+    // a second burst with a shorter lag runs out of credits every few cycles
+    generating = 0;
+    wait_quiet();
+    ack_credit_lag = 5;
+    ack_hold = 1;
+    traffic(800);
     ack_credit_stalls = 0;
     ack_credits_low = ACK_CREDITS;
     ack_hold = 0;
     wait_quiet();
     $display("ack burst: %0d ack credits left at the lowest, %0d cycles waiting for one", ack_credits_low,
              ack_credit_stalls);
+    verify(ack_credits_low == 0 && ack_credit_stalls > 0, "ack burst did not keep running out of ack credits");
+    ack_credit_lag = 0;
     check_registers();
   endtask
 
@@ -1317,6 +1363,93 @@ module sf_slice_tb;
     reg_write(REG_WATERMARK, ENTRIES - 2);
     hot_pool(16, 12);
     traffic(3000);
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // a victim in every entry, all draining with their acknowledgments held
+  task automatic drain_full_buffer(output bit [45:0] lines[ENTRIES]);
+    int sets[ENTRIES];
+    bit drained[ENTRIES];
+    bit [4:0] tag;
+    int base;
+
+    verify(model.occupied() == 0, "victim buffer not empty before it is filled");
+    reg_write(REG_WATERMARK, 31);
+    @(negedge clk);
+    for (int v = 0; v < ENTRIES; v++) begin
+      sets[v] = fresh_set();
+      for (int i = 0; i < 8; i++) push_request(make_line(sets[v], i), READ_SHARED, v);
+    end
+    for (int v = 0; v < ENTRIES; v++) push_request(make_line(sets[v], 8), READ_SHARED, v);
+    wait_idle();
+    verify(model.victim_count() == ENTRIES, $sformatf("%0d victims, expected a full buffer", model.victim_count()));
+
+    hold_all_acks = 1;
+    base = snoop_log.size();
+    reg_write(REG_WATERMARK, 0);
+    wait_snoops(base + ENTRIES);
+    drained = '{default: 0};
+    for (int i = base; i < snoop_log.size(); i++) begin
+      tag = snoop_log[i][66:62];
+      if (tag < ENTRIES) begin
+        drained[tag] = 1;
+        lines[tag] = snoop_log[i][45:0];
+      end
+    end
+    foreach (drained[e]) verify(drained[e], $sformatf("entry %0d not drained", e));
+  endtask
+
+  // A lookup parked on a draining entry is granted in the cycle after the ack credit of the
+  // acknowledgment that frees the entry, so its result comes exactly LATENCY cycles after it.
+  task automatic park_on_draining_entries(bit together);
+    bit [45:0] lines[ENTRIES];
+    bit [2:0] codes[5] = '{QUERY, INVALIDATE, 3'd5, 3'd6, 3'd7};
+    outcome_t o;
+    int start;
+    int entry;
+    longint freed;
+
+    drain_full_buffer(lines);
+    logging = 1;
+    start = result_log.size();
+    // sixteen at once, intake entry j on victim entry 15 - j, freed in a shuffled order
+    if (together) begin
+      @(negedge clk);
+      for (int j = 0; j < ENTRIES; j++) push_request(lines[ENTRIES - 1 - j], codes[j % 5], j);
+      cycles(40);
+      verify(result_log.size() == start, "lookup of a draining line answered before any acknowledgment");
+    end
+
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry = together ? (7 * k + 3) % ENTRIES : k;
+      // one at a time in intake entry 0, which its predecessor leaves a cycle after its result
+      if (!together) begin
+        cycles(4);
+        push_request(lines[entry], codes[k % 5], k);
+        cycles(12 + k % 7);
+      end
+      verify(result_log.size() == start, $sformatf("result while entry %0d still drains", entry));
+      release_acks(lines[entry], cycle + 1);
+      for (int waited = 0; result_log.size() == start && waited < 100; waited++) @(negedge clk);
+      if (result_log.size() == start) begin
+        fail($sformatf("lookup parked on entry %0d not answered after the entry was freed", entry));
+        break;
+      end
+      o = result_log[start];
+      start++;
+      freed = model.last_drain_free.exists(lines[entry]) ? model.last_drain_free[lines[entry]] : 0;
+      verify(o.lookup.line == lines[entry] && o.result.drain_wait && !o.result.tracked,
+             $sformatf("freeing entry %0d answered line %h, expected the miss of line %h after a drain wait", entry,
+                       o.lookup.line, lines[entry]));
+      verify(o.lookup.accepted + o.latency == freed + LATENCY,
+             $sformatf("lookup parked on entry %0d answered %0d cycles after the ack credit that freed it, expected %0d",
+                       entry, o.lookup.accepted + o.latency - freed, LATENCY));
+    end
+
+    // each lookup parked exactly once, which PARKS shows
+    hold_all_acks = 0;
+    foreach (lines[e]) release_acks(lines[e], cycle + 1);
     wait_quiet();
     check_registers();
   endtask
@@ -1444,6 +1577,10 @@ module sf_slice_tb;
     wait_quiet();
     verify(model.victim_count() == 0, "victims left with the watermark at zero");
     check_registers();
+
+    // parked lookups released by their own entry's free, alone and sixteen at once
+    park_on_draining_entries(0);
+    park_on_draining_entries(1);
     reg_write(REG_WATERMARK, ENTRIES / 2);
     traffic(2000);
     wait_quiet();
