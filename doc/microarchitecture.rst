@@ -165,12 +165,22 @@ active high. Buses of eight carry way N in bit N, or in bits
      - 1
      - 7
      - Set the way's NRU bit, by the NRU rule of the interface.
-   * - ``inject_armed``, ``inject_double``, ``inject_way``, ``inject_bit0``,
-       ``inject_bit1``
+   * - ``inject_armed``
      - in
-     - 1, 1, 3, 6, 6
+     - 1
      - 8
-     - Error injection from ``ERR_INJECT``, applied to the next row write.
+     - ``ERR_INJECT.armed``: the next row write takes the injection.
+   * - ``inject_way_select``
+     - in
+     - 8
+     - 8
+     - Registered: bit N is set while ``armed`` is set and ``way`` is N.
+   * - ``inject_bit_select``
+     - in
+     - 64
+     - 8
+     - Registered: bit N is set when exactly one of ``bit0`` and, with
+       ``double`` set, ``bit1`` equals N.
    * - ``inject_done``
      - out
      - 1
@@ -182,7 +192,63 @@ active high. Buses of eight carry way N in bit N, or in bits
      - 8
      - Registered: the bank writes its macros in the next cycle.
 
+A row write flips bit B of way W in the macro input register when bits W of
+``inject_way_select`` and B of ``inject_bit_select`` are both set. The four
+banks' 512 AND gates have the same inputs, so synthesis keeps one set of
+them, whose outputs cross the strip to every bank. The two select registers
+sit in ``sf_regs`` beside the ``ERR_INJECT`` fields. They take the decode of
+the written value with the same write, and ``inject_way_select`` clears with
+``armed``, so they match the register in every cycle. Only one gate then
+stands between a register and the wires to the banks. A copy of the settings
+in each bank was not used, because each bank would then need its own 512
+gates.
+
 A bank row holds way ``2*M`` in bits 63:0 and way ``2*M+1`` in bits 127:64
 of macro ``M``. A way's 57 data bits are, from bit 0: tag (36), state (2),
 presence (16), NRU (1), reserved (2, written as zero). The code word is the
 57 data bits followed by 7 check bits (bits 63:57).
+
+Victim-buffer entry gates
+-------------------------
+
+Each victim-buffer entry has three clock gates, for its line address, its
+content (state and presence) and its generation. A gate is clocked ahead of
+the registers behind it by the insertion delay of its own subtree, so its
+enable is formed from registers, the match and little else. The line and
+content gates do not wait for the resolution's choice. They open for both
+entries that the lookup in cycle 6 could write: the lowest free entry and the
+victim entry that holds the lookup's line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable, besides the registered copy of the reset
+   * - Line
+     - A valid READ_SHARED or READ_UNIQUE, on the lowest free entry, or on
+       the matching victim entry when the set has an Invalid or a victim way
+   * - Content
+     - A valid lookup of any opcode on the same two entries, or a pending
+       acknowledgment for the entry
+   * - Generation
+     - A drain start or a free without a message on the entry
+
+An entry that is opened and not written is either free, where none of its
+fields is read, or the matching victim entry of a QUERY. The latter writes
+back the state and presence that it found, and its line gate stays closed,
+since only a read opens it, and only when the set can take the line back.
+Assertions in ``sf_victim_buffer`` check that such an entry keeps its line
+and content in every bench run. The lowest free entry thus loads on nearly
+every lookup, which adds the clock power of its 64 line and content flops.
+Hold multiplexers on the 1,024 line and content bits were not used, because
+they would have cost about a thousand cells.
+
+The oldest victim is one entry at most, so the drain engine decides the
+start of each entry from that entry's own match with the lookup, and the
+generation gate's enable does not wait for an OR over all entries. For the
+same reason the lowest free entry is chosen by a flat priority over all
+lower entries rather than a chain, and the drain's space condition is formed
+as a sum. Fewer entries are draining, or free and not reserved, than lookups
+are parked for space exactly when victims, reservations and parked lookups
+together exceed the depth, because free and draining entries together are
+the depth less the victims.

@@ -42,10 +42,8 @@ module sf_bank
 
   // error injection
   input  logic                inject_armed,
-  input  logic                inject_double,
-  input  logic [2:0]          inject_way,
-  input  logic [5:0]          inject_bit0,
-  input  logic [5:0]          inject_bit1,
+  input  logic [WAYS-1:0]     inject_way_select,
+  input  logic [WORD_BITS-1:0] inject_bit_select,
   output logic                inject_done,
 
   output logic                write_next
@@ -419,7 +417,7 @@ module sf_bank
 
   for (genvar w = 0; w < WAYS; w++) begin : g_inject_way
     for (genvar b = 0; b < WORD_BITS; b++) begin : g_inject_bit
-      assign inject_mask[w][b] = inject_armed & (inject_way == 3'(w)) & ((inject_bit0 == 6'(b)) ^ (inject_double & (inject_bit1 == 6'(b))));
+      assign inject_mask[w][b] = inject_way_select[w] & inject_bit_select[b];
     end
   end
 

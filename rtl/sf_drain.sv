@@ -22,7 +22,6 @@ module sf_drain
   input  logic [DEPTH-1:0]                 entry_sent,
   input  logic [DEPTH-1:0]                 oldest_unsent,
   input  logic [COUNT_BITS-1:0]            victim_count,
-  input  logic [COUNT_BITS-1:0]            draining_count,
   input  logic [DEPTH-1:0]                 resolve_target,
   output logic [DEPTH-1:0]                 drain_start,
   output logic [DEPTH-1:0]                 drain_free,
@@ -111,28 +110,32 @@ module sf_drain
 
   // drain start
   logic start_wanted;
-  logic start_blocked;
+  logic [DEPTH-1:0] start_entry;
+  logic [DEPTH-1:0] entry_empty;
   logic start;
-  logic start_empty;
 
   // A free entry that no reservation holds yet will go to a lookup parked
-  // for space in the next cycle, so it counts as space on its way.
-  logic [COUNT_BITS:0] space_coming;
+  // for space in the next cycle, so it counts as space on its way, as does a
+  // draining entry. Free and draining entries together are the depth less
+  // the victims, so that space falls short of the parked lookups exactly
+  // when victims, reservations and parked lookups add up to more than the
+  // depth. The sum keeps the free count's subtractions off the gate enables.
+  logic [COUNT_BITS+1:0] space_wanted;
 
-  assign space_coming = (COUNT_BITS+1)'(draining_count) + (COUNT_BITS+1)'(free_count) - (COUNT_BITS+1)'(reserved_count);
-  assign start_wanted = (victim_count >= COUNT_BITS'(watermark_level)) | (space_coming < (COUNT_BITS+1)'(parked_for_space));
-  assign start_blocked = |(oldest_victim & resolve_target);
-  assign start = start_wanted & |oldest_victim & ~start_blocked;
+  assign space_wanted = (COUNT_BITS+2)'(victim_count) + (COUNT_BITS+2)'(reserved_count) + (COUNT_BITS+2)'(parked_for_space);
+  assign start_wanted = (victim_count >= COUNT_BITS'(watermark_level)) | (space_wanted > (COUNT_BITS+2)'(DEPTH));
 
-  always_comb begin
-    start_empty = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      start_empty = start_empty | (oldest_victim[i] & (entry_presence[i] == '0));
-    end
+  // The oldest victim is one entry at most, so each entry's start is decided
+  // from its own match and presence. The enable of the entry's generation
+  // gate then does not wait for an OR over all entries.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_start
+    assign entry_empty[i] = entry_presence[i] == '0;
   end
 
-  assign drain_start = (start & ~start_empty) ? oldest_victim : '0;
-  assign drain_free = (start & start_empty) ? oldest_victim : '0;
+  assign start_entry = {DEPTH{start_wanted}} & oldest_victim & ~resolve_target;
+  assign start = |start_entry;
+  assign drain_start = start_entry & ~entry_empty;
+  assign drain_free = start_entry & entry_empty;
 
   // back-invalidation
   logic send;
@@ -221,6 +224,7 @@ module sf_drain
       assert (!(snp_ack_valid && ack_count == 3'(ACK_CREDITS) && !ack_take))
         else $error("acknowledgment without an ack credit");
       assert ((ack_clear & (ack_clear - 1'b1)) == '0) else $error("acknowledgment matches two entries");
+      assert ((oldest_victim & (oldest_victim - 1'b1)) == '0) else $error("two oldest victims");
     end
   end
 

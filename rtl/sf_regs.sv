@@ -44,10 +44,8 @@ module sf_regs #(
   // controls
   output logic [4:0]  watermark_level,
   output logic        inject_armed,
-  output logic        inject_double,
-  output logic [2:0]  inject_way,
-  output logic [5:0]  inject_bit0,
-  output logic [5:0]  inject_bit1,
+  output logic [7:0]  inject_way_select,
+  output logic [63:0] inject_bit_select,
   input  logic        inject_done
 );
 
@@ -93,6 +91,10 @@ module sf_regs #(
   logic ack_capture;
   logic [COUNTERS-1:0] count_event;
   logic [31:0] counter_value [COUNTERS];
+  logic inject_double;
+  logic [2:0] inject_way;
+  logic [5:0] inject_bit0;
+  logic [5:0] inject_bit1;
 
   // request from the bridge
   sf_sync u_req_sync (
@@ -234,6 +236,23 @@ module sf_regs #(
       inject_bit1 <= command_wdata[16:11];
     end else if (inject_done) begin
       inject_armed <= 1'b0;
+    end
+  end
+
+  // The banks take the settings decoded, from registers loaded and cleared
+  // with the ones above, so that a single gate stands between these
+  // registers and the macro input registers across the strip.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inject_way_select <= '0;
+      inject_bit_select <= 64'd1;
+    end else if (write_inject) begin
+      inject_way_select <= command_wdata[0] ? 8'd1 << command_wdata[4:2] : '0;
+      for (int b = 0; b < 64; b++) begin
+        inject_bit_select[b] <= (command_wdata[10:5] == 6'(b)) ^ (command_wdata[1] & (command_wdata[16:11] == 6'(b)));
+      end
+    end else if (inject_done) begin
+      inject_way_select <= '0;
     end
   end
 

@@ -53,6 +53,7 @@ module sf_resolve
   output logic [1:0]                           write_state,
   output logic [CLUSTERS-1:0]                  write_presence,
   output logic [DEPTH-1:0]                     resolve_target,
+  output logic                                 set_has_way,
 
   // outcome toward the intake
   output logic                                 complete,
@@ -287,6 +288,7 @@ module sf_resolve
   assign modify = (swap_stays | (victim_hit & evict)) ? (match_victim & ~({DEPTH{evict}} & evict_empties)) : '0;
   assign vacate = (swap_free | (victim_hit & invalidate) | (victim_hit & evict)) ? (match_victim & ~({DEPTH{evict}} & ~evict_empties)) : '0;
   assign write_line = line_of(victim_tag, lookup_set);
+  assign set_has_way = free | victim;
   assign write_state = (allocate_move | swap_victim) ? victim_state : line_state;
   assign write_presence = (allocate_move | swap_victim) ? victim_presence : line_presence;
 

@@ -127,6 +127,7 @@ module sf_slice
   logic [1:0] write_state;
   logic [CLUSTERS-1:0] write_presence;
   logic [VICTIM_DEPTH-1:0] resolve_target;
+  logic set_has_way;
   logic [VICTIM_DEPTH-1:0] drain_start;
   logic [VICTIM_DEPTH-1:0] drain_free;
   logic [VICTIM_DEPTH-1:0] drain_sent;
@@ -173,10 +174,8 @@ module sf_slice
   logic [ACK_BITS-1:0] ack_log_data;
   logic [4:0] watermark_level;
   logic inject_armed;
-  logic inject_double;
-  logic [2:0] inject_way;
-  logic [5:0] inject_bit0;
-  logic [5:0] inject_bit1;
+  logic [WAYS-1:0] inject_way_select;
+  logic [WORD_BITS-1:0] inject_bit_select;
 
   // The handshake outputs drop as soon as the core reset asserts, because
   // the synchronized reset rises with rst_n while the registers behind
@@ -260,10 +259,8 @@ module sf_slice
       .update_presence(update_presence),
       .update_touch(update_touch),
       .inject_armed(inject_armed),
-      .inject_double(inject_double),
-      .inject_way(inject_way),
-      .inject_bit0(inject_bit0),
-      .inject_bit1(inject_bit1),
+      .inject_way_select(inject_way_select),
+      .inject_bit_select(inject_bit_select),
       .inject_done(bank_inject_done[b]),
       .write_next(write_next[b])
     );
@@ -275,6 +272,8 @@ module sf_slice
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .lookup_valid(lookup_valid),
+    .lookup_opcode(lookup_opcode),
     .lookup_line(lookup_line),
     .match_victim(match_victim),
     .match_draining(match_draining),
@@ -286,6 +285,7 @@ module sf_slice
     .modify_read(modify_read),
     .vacate(vacate),
     .write_line(write_line),
+    .set_has_way(set_has_way),
     .write_state(write_state),
     .write_presence(write_presence),
     .results_ahead(results_ahead),
@@ -351,6 +351,7 @@ module sf_slice
     .modify_read(modify_read),
     .vacate(vacate),
     .write_line(write_line),
+    .set_has_way(set_has_way),
     .write_state(write_state),
     .write_presence(write_presence),
     .resolve_target(resolve_target),
@@ -396,7 +397,6 @@ module sf_slice
     .oldest_victim(oldest_victim),
     .oldest_unsent(oldest_unsent),
     .victim_count(victim_count),
-    .draining_count(draining_count),
     .resolve_target(resolve_target),
     .drain_start(drain_start),
     .drain_free(drain_free),
@@ -477,10 +477,8 @@ module sf_slice
     .ack_log_data(ack_log_data),
     .watermark_level(watermark_level),
     .inject_armed(inject_armed),
-    .inject_double(inject_double),
-    .inject_way(inject_way),
-    .inject_bit0(inject_bit0),
-    .inject_bit1(inject_bit1),
+    .inject_way_select(inject_way_select),
+    .inject_bit_select(inject_bit_select),
     .inject_done(|bank_inject_done)
   );
 

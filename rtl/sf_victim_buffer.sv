@@ -8,6 +8,8 @@ module sf_victim_buffer
   input  logic                                 scan_en,
 
   // lookup in cycle 6
+  input  logic                                 lookup_valid,
+  input  logic [2:0]                           lookup_opcode,
   input  logic [LINE_BITS-1:0]                 lookup_line,
   output logic [DEPTH-1:0]                     match_victim,
   output logic [DEPTH-1:0]                     match_draining,
@@ -23,6 +25,7 @@ module sf_victim_buffer
   input  logic                                 modify_read,
   input  logic [DEPTH-1:0]                     vacate,
   input  logic [LINE_BITS-1:0]                 write_line,
+  input  logic                                 set_has_way,
   input  logic [1:0]                           write_state,
   input  logic [CLUSTERS-1:0]                  write_presence,
   input  logic [RESULT_COUNT_BITS-1:0]         results_ahead,
@@ -69,6 +72,19 @@ module sf_victim_buffer
     gate_reset <= reset;
   end
 
+  // entries the lookup may write
+  // The line and content gates open for the lowest free entry and the victim
+  // entry that holds the line before the resolution has chosen, because the
+  // gates are clocked a subtree ahead of the entries. An entry opened but not
+  // written is free, where its fields are never read, or loads what it holds.
+  logic lookup_read;
+  logic [DEPTH-1:0] may_fill;
+  logic [DEPTH-1:0] may_modify;
+
+  assign lookup_read = (lookup_opcode == OP_READ_SHARED) | (lookup_opcode == OP_READ_UNIQUE);
+  assign may_modify = {DEPTH{lookup_valid}} & (lowest_free | match_victim);
+  assign may_fill = {DEPTH{lookup_valid & lookup_read}} & (lowest_free | (match_victim & {DEPTH{set_has_way}}));
+
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic line_clk;
@@ -83,14 +99,14 @@ module sf_victim_buffer
     // a hold multiplexer. Every enable includes the reset's copy.
     sf_clock_gate line_gate (
       .clk(clk),
-      .enable(gate_reset | fill[i]),
+      .enable(gate_reset | may_fill[i]),
       .test_enable(scan_en),
       .gated_clk(line_clk)
     );
 
     sf_clock_gate content_gate (
       .clk(clk),
-      .enable(gate_reset | ack_clear[i] | fill[i] | modify[i]),
+      .enable(gate_reset | ack_clear[i] | may_modify[i]),
       .test_enable(scan_en),
       .gated_clk(content_clk)
     );
@@ -225,13 +241,10 @@ module sf_victim_buffer
   end
 
   // lowest free entry
-  always_comb begin
-    logic below;
-    below = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      lowest_free[i] = entry_free[i] & ~below;
-      below = below | entry_free[i];
-    end
+  // Each bit looks at all the entries below it at once, rather than through
+  // a chain, because the choice reaches the line and content gates' enables.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_lowest_free
+    assign lowest_free[i] = entry_free[i] & ~|(entry_free & ((DEPTH'(1) << i) - DEPTH'(1)));
   end
 
   // counts
@@ -284,6 +297,10 @@ module sf_victim_buffer
           else $error("drain start on entry %0d, not a victim", i);
         assert (!ack_clear[i] || entry_draining[i])
           else $error("acknowledgment on entry %0d, not draining", i);
+        assert (!(may_fill[i] & entry_victim[i] & ~fill[i] & ~vacate[i]) || (write_line == entry_line[i]))
+          else $error("victim entry %0d opened and not filled takes another line", i);
+        assert (!(may_modify[i] & entry_victim[i] & ~fill[i] & ~modify[i] & ~vacate[i]) || ((write_state == entry_state[i]) && (write_presence == entry_presence[i])))
+          else $error("victim entry %0d opened and not written takes other content", i);
       end
       assert (((fill | modify | vacate) & ((fill | modify | vacate) - 1'b1)) == '0) else $error("resolution writes two entries");
       assert (((drain_start | drain_free) & ((drain_start | drain_free) - 1'b1)) == '0) else $error("two drains start");
