@@ -62,8 +62,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SF_FLOW)/grt_post.tcl
 # The router's first round took 74 minutes and 38 GB on 8 threads in run
 # 008 and left 40,006 violations, so a whole pass (tree, routing, GDS and
-# the sign-off run) fits one working day only with that round alone. What is
-# left is counted at sign-off. Antenna repair after routing would rerun the
+# the sign-off run) fits one working day only if the router stops early. It
+# stops after the round numbered 1, its second, and what is left is counted
+# at sign-off. Antenna repair after routing would rerun the
 # router for each round of diodes, so it waits for a routable floorplan too;
 # the global route's antenna repair still runs.
 export DETAILED_ROUTE_END_ITERATION = 1
