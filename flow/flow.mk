@@ -108,6 +108,12 @@ bump-sources:
 early: | $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/sf_slice.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
+# the routed layout without the M8 and M9 grid, as in the run records
+.PHONY: layout-picture
+layout-picture: | $(FLOW_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
+		RUN_LOG_NAME_STEM=6_layout_picture OPENROAD_CMD='openroad -gui -exit -no_init -threads 2'
+
 report-place: | $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
 		RUN_LOG_NAME_STEM=3_report_place OPENROAD_CMD='openroad -gui -exit -no_init -threads 8'

@@ -64,10 +64,15 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set level [[$shape getTechLayer] getRoutingLevel]
-      set top_signal [expr {max($top_signal, $level)}]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      set top_signal [expr {max($top_signal, [$layer getRoutingLevel])}]
     }
   }
 }
