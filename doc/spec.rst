@@ -821,6 +821,14 @@ its own for them. The project's own scripts run the four-state simulation
 (Icarus) in which no control output is unknown after reset. The figures come from the first full sign-off run of each
 stepping, and none is claimed here.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit e1fc773, which made the last changes that the
+first full pass called for (the victim-entry gate enables and the
+error-injection decode). From then on an RTL change needs a reason from a
+report, a review or a failing test, and its commit names it.
+
 Results of the model checking
 -----------------------------
 

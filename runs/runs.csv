@@ -10,3 +10,6 @@ run,commit,work folder,stage,victim depth,synthesis cells,placed cells,utilizati
 008,e1df90a with the flow of cc7e646,sf_slice,global route,16,79713,,,-180.6,-56141,,0,two-cut rail stacks give a global route without overflow
 008b,e1df90a with the flow of 709b2b7,r008b,clock tree,16,79713,,,-127.9,-14972,482,,chains stitched along the tree: scan-input hold misses 4096 to 7
 008,e1df90a with the flow of cc7e646,sf_slice,detailed route,16,79713,,,,,,,first round 40006 violations at 38.4 GB; killed for memory; the router needs the machine alone
+009,e1df90a with the flow of 6d1a91e,sf_slice,clock tree,16,79713,,52,-127.9,-14946,,,tree stage repeats run 008b exactly at 8 threads
+009,e1df90a with the flow of 6d1a91e,sf_slice,global route,16,79713,,,-164.0,-37569,,0,no overflow; band cut lines up to 96%
+009,e1df90a with the flow of 6d1a91e,sf_slice,detailed route,16,79713,89146,,,,,,two rounds: 41623 then 8224 violations at 41.1 GB; fill and GDS written
