@@ -116,6 +116,27 @@ route-continue:
 	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route-continue: no $(FLOW_RESULTS)/5_2_route.odb, run make detail-route first" >&2; exit 1; }
 	$(call detail_route,5_2_route,5_2_route_continue_$$(( $$(ls $(FLOW_WORK)/logs/5_2_route_continue_*.log 2>/dev/null | wc -l) + 1 )))
 
+# timing of a detailed route on extracted parasitics (5_2_route unless
+# ROUTE_EXTRACT names another stage's database)
+ROUTE_EXTRACT ?= 5_2_route
+route_timing = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl ROUTE_EXTRACT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: route-timing route-eco
+route-timing:
+	$(call route_timing,$(ROUTE_EXTRACT),$(ROUTE_EXTRACT)_timing)
+
+# timing repair on the detailed routes, from parasitics extracted first;
+# the repaired nets are routed again, the database replaced and timed again
+route-eco:
+	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route-eco: no $(FLOW_RESULTS)/5_2_route.odb, run make detail-route first" >&2; exit 1; }
+	@status=0; round=$$(( $$(ls $(FLOW_WORK)/logs/5_2_route_eco_*_repair.log 2>/dev/null | wc -l) + 1 )); \
+	stem=5_2_route_eco_$$round; \
+	$(call route_timing,5_2_route,$${stem}_before) || exit 1; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
+	python3 flow/route_rounds.py $(FLOW_WORK)/logs/$${stem}_repair.log $(ROUTE_TABLE) || status=1; \
+	test $$status = 0 || exit 1; \
+	$(call route_timing,5_2_route,$${stem}_after)
+
 fill: | $(FLOW_RESULTS)/5_2_route.odb
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

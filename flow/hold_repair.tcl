@@ -29,15 +29,15 @@ proc hold_state {margin} {
 proc repair_hold_bounded {block stage} {
   set hold_margin $::env(HOLD_SLACK_MARGIN)
   lassign [hold_state $hold_margin] hold_endpoints worst_hold total_hold
+  if {!$hold_endpoints} {
+    puts "$stage: no endpoint within $hold_margin ps of hold"
+    return 0
+  }
   set hold_cell_delay [balance_cell_delay $block min]
   if {$hold_cell_delay eq ""} {
     error "$stage: no delay cell in the tree to take the hold bound from"
   }
   set cells_before [llength [$block getInsts]]
-  if {!$hold_endpoints} {
-    puts "$stage: no endpoint within $hold_margin ps of hold"
-    return 0
-  }
   set per_endpoint [expr {int(ceil(($hold_margin - $worst_hold) / $hold_cell_delay))}]
   set bound_cells [expr {$hold_endpoints * $per_endpoint}]
   set hold_bound [expr {100.0 * $bound_cells / $cells_before}]

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] route_save.tcl]
 erase_non_stage_variables route
 
 # 5_1_grt starts a route, 5_2_route continues the saved one
@@ -37,14 +38,7 @@ if {$start eq "5_2_route"} {
   lappend arguments -no_pin_access
 }
 
-# the stock stage's own options
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend arguments {*}[route_stock_arguments]
 
 log_cmd detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
@@ -52,17 +46,7 @@ log_cmd detailed_route \
   -verbose 1 \
   {*}$arguments
 
-# The count that the router ends with is kept in the database, and the later
-# stages start only where it is zero.
-set violations [drt::detailed_route_num_drvs]
-set block [ord::get_db_block]
-set property [odb::dbIntProperty_find $block route_violations]
-if {$property eq "NULL"} {
-  set property [odb::dbIntProperty_create $block route_violations $violations]
-} else {
-  $property setValue $violations
-}
-puts "route_violations $violations"
+route_store_violations
 
 source_step_tcl POST DETAIL_ROUTE
 
@@ -72,13 +56,4 @@ if {![design_is_routed]} {
 }
 report_design_area
 
-# Write beside the saved database and swap at the end, so that a session that
-# ends during the write leaves the last whole database in place.
-set saved $::env(RESULTS_DIR)/5_2_route.odb
-set next $::env(RESULTS_DIR)/5_2_route.next.odb
-set previous $::env(RESULTS_DIR)/5_2_route.previous.odb
-log_cmd write_db $next
-if {[file exists $saved]} {
-  file rename -force $saved $previous
-}
-file rename $next $saved
+route_write $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.previous.odb

@@ -1,0 +1,156 @@
+# Timing repair on the detailed routes (make route-eco)
+#
+# The detailed route is timed on parasitics extracted from its wires, the
+# setup, slew and hold misses that are left are repaired there, only the new
+# and resized cells are legalized, the wires of every net whose pins changed
+# are taken out, and the global and detailed routers route those nets again
+# round the wires that stay. The route before the first repair is kept
+# as 5_2_route.pre_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/route_save.tcl
+source $flow_dir/hold_repair.tcl
+# The stage repairs as the global-route stage does and routes as the
+# detailed-route stage does, so the variables of neither are erased.
+
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+if {![design_is_routed]} {
+  error "route-eco: 5_2_route.odb has unrouted nets"
+}
+set_propagated_clock [all_clocks]
+
+# parasitics extracted from the route as it stands, by route_extract.tcl in
+# a session of its own
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+if {![file exists $spef]} {
+  error "route-eco: no $spef"
+}
+
+# cells as routed: master, place and the net on each pin
+proc cell_state {inst} {
+  lassign [$inst getLocation] x y
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] $x $y [$inst getOrient] $pins]
+}
+proc block_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [cell_state $inst]
+  }
+  return $state
+}
+set before [block_state $block]
+
+# The repairs are bounded as at global route. They read the extracted
+# parasitics of a net until they change it, and estimate it from placement
+# from then on. The estimate comes first and the extraction is read over it.
+# The incremental global route starts before any change, since the router
+# follows each changed net from then on (started after the repair, its
+# callbacks crashed the first pin swap).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+estimate_parasitics -placement
+route_read_spef $spef
+# Asking whether the design has global routes loads them from the guides
+# that the database keeps; without that, the repair's first buffer tree
+# found no global route to the net's pins (RSZ-0074).
+if {![grt::have_routes]} {
+  error "route-eco: 5_2_route.odb keeps no global route"
+}
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup -max_iterations 200 -repair_tns 0 -skip_last_gasp
+puts "route-eco: [repair_hold_bounded $block route-eco] cells from hold repair"
+
+# new and resized cells
+set movable [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    dict set movable $name 1
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set movable $name 1
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "route-eco: $added cells added, $resized resized, $removed removed"
+
+# Only those move: the others are locked while the placer legalizes.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a cell that is new or whose master, place or pins changed is
+# routed again, since its old wires no longer meet its pins; a removed
+# cell's nets are among them through the cells that they still reach. So is
+# every net that the repair left without wires: it takes the wires off each
+# net that it tries, kept or not.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route-eco: [dict size $touched] nets to route again"
+# with the global-route stage's layer settings
+source $flow_dir/grt_pre.tcl
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
+# The new cells need access points, so the pin access runs again.
+log_cmd detailed_route \
+  -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1 \
+  {*}[route_stock_arguments]
+set violations [route_store_violations]
+if {![design_is_routed]} {
+  error "route-eco: nets left unrouted"
+}
+report_design_area
+# the route before its first repair stays as it was
+set first $::env(RESULTS_DIR)/5_2_route.pre_eco.odb
+route_write $::env(RESULTS_DIR)/5_2_route.odb \
+  [expr {[file exists $first] ? "$::env(RESULTS_DIR)/5_2_route.previous.odb" : $first}]
