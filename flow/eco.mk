@@ -42,7 +42,7 @@ synth-b: $(FLOW_RESULTS_B)/1_synth.odb
 # Patch, placement and routing run in one session, since the incremental
 # global route must see every edit. A base without routes stops at
 # 6_0_eco.odb.
-ECO_SCRIPTS = $(addprefix $(CURDIR)/flow/,eco_b.tcl eco_cones.py eco_netlist.tcl)
+ECO_SCRIPTS = $(addprefix $(CURDIR)/flow/,eco_b.tcl eco_cones.py eco_netlist.tcl route_save.tcl grt_pre.tcl)
 $(FLOW_RESULTS_B)/6_0_eco.odb: $(ECO_BASE) $(FLOW_RESULTS_B)/1_synth.odb $(ECO_SCRIPTS)
 	$(ORFS_B) run RUN_SCRIPT=$(CURDIR)/flow/eco_b.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_BASE=$(ECO_BASE) ECO_NEW=$(FLOW_RESULTS_B)/1_synth.odb
@@ -54,6 +54,7 @@ $(FLOW_RESULTS_B)/6_1_fill.odb: | $(FLOW_RESULTS_B)/6_0_eco.odb
 	test -f $@ || { echo "eco: no routed result; the base $(ECO_BASE) has no routes"; exit 1; }
 
 $(FLOW_RESULTS_B)/6_final.odb: | $(FLOW_RESULTS_B)/6_1_fill.odb
+	$(call route_clean,$(FLOW_RESULTS_B)/6_1_fill.odb)
 	$(ORFS_B) do-6_report
 
 $(FLOW_RESULTS_B)/6_final.gds: | $(FLOW_RESULTS_B)/6_final.odb

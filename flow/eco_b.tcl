@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_netlist.tcl]
+source [file join [file dirname [info script]] route_save.tcl]
 
 set flow_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS_DIR)
@@ -56,9 +57,15 @@ exec python3 $flow_dir/eco_cones.py patch --base $work/base.txt --new $work/new.
 
 if {$routed} {
   remove_fillers
-  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
+  set before [block_state $block]
+  # Asking whether the design has global routes loads them from the guides
+  # that the database keeps; without that, a repair on a routed database
+  # found no global route to a changed net's pins (RSZ-0074, make route-eco
+  # on gcd).
+  if {![grt::have_routes]} {
+    error "eco_b: the routed base keeps no global route"
   }
+  source $flow_dir/grt_pre.tcl
   global_route -start_incremental
 }
 
@@ -600,19 +607,18 @@ if {!$routed} {
   exit
 }
 
-# route the touched nets again
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# route the touched nets again: the patch's nets, and every net on a cell
+# that was added, resized or moved or whose pins changed
+set touched [dict merge $touched [changed_nets $block $before]]
+route_unwire $touched
+puts "eco_b: [dict size $touched] nets to route again, [llength [unwired_nets $block]] without wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}[route_stock_arguments]]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
+route_store_violations
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

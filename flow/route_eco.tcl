@@ -27,23 +27,7 @@ if {![file exists $spef]} {
   error "route-eco: no $spef"
 }
 
-# cells as routed: master, place and the net on each pin
-proc cell_state {inst} {
-  lassign [$inst getLocation] x y
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return [list [[$inst getMaster] getName] $x $y [$inst getOrient] $pins]
-}
-proc block_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [cell_state $inst]
-  }
-  return $state
-}
+# cells as routed
 set before [block_state $block]
 
 # The repairs are bounded as at global route. They read the extracted
@@ -111,30 +95,10 @@ check_placement -verbose
 # cell's nets are among them through the cells that they still reach. So is
 # every net that the repair left without wires: it takes the wires off each
 # net that it tries, kept or not.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "route-eco: [dict size $touched] nets to route again"
+set touched [changed_nets $block $before]
+set unwired [unwired_nets $block]
+route_unwire $touched
+puts "route-eco: [dict size $touched] nets changed, [llength $unwired] without wires, to route again"
 # with the global-route stage's layer settings
 source $flow_dir/grt_pre.tcl
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt

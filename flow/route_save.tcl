@@ -1,5 +1,5 @@
-# Procedures shared by the detailed-route stages (route_continue.tcl and
-# route_eco.tcl).
+# Procedures shared by the detailed-route stages (route_continue.tcl,
+# route_eco.tcl) and the stepping B ECO (eco_b.tcl).
 
 # the stock detailed-route stage's own options
 proc route_stock_arguments {} {
@@ -51,5 +51,64 @@ proc route_read_spef {spef} {
     }
   } else {
     read_spef $spef
+  }
+}
+
+# cells as routed: master, place and the net on each pin
+proc cell_state {inst} {
+  lassign [$inst getLocation] x y
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] $x $y [$inst getOrient] $pins]
+}
+proc block_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [cell_state $inst]
+  }
+  return $state
+}
+
+# signal and clock nets on each cell that is new or whose master, place or
+# pins changed since the state given, by name
+proc changed_nets {block before} {
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return $nets
+}
+
+# signal and clock nets without wires
+proc unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# take the wires off the nets named (a dict keyed by name)
+proc route_unwire {nets} {
+  set block [ord::get_db_block]
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
