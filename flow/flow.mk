@@ -121,7 +121,7 @@ route-continue:
 ROUTE_EXTRACT ?= 5_2_route
 route_timing = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl ROUTE_EXTRACT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: route-timing route-eco
+.PHONY: route-timing route-eco route-vt
 route-timing:
 	$(call route_timing,$(ROUTE_EXTRACT),$(ROUTE_EXTRACT)_timing)
 
@@ -135,6 +135,16 @@ route-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
 	python3 flow/route_rounds.py $(FLOW_WORK)/logs/$${stem}_repair.log $(ROUTE_TABLE) || status=1; \
 	test $$status = 0 || exit 1; \
+	$(call route_timing,5_2_route,$${stem}_after)
+
+# setup repair on the detailed routes by threshold-voltage swap, which
+# changes no wire
+route-vt:
+	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route-vt: no $(FLOW_RESULTS)/5_2_route.odb, run make detail-route first" >&2; exit 1; }
+	@round=$$(( $$(ls $(FLOW_WORK)/logs/5_2_route_vt_*_swap.log 2>/dev/null | wc -l) + 1 )); \
+	stem=5_2_route_vt_$$round; \
+	$(call route_timing,5_2_route,$${stem}_before) && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_vt.tcl RUN_LOG_NAME_STEM=$${stem}_swap && \
 	$(call route_timing,5_2_route,$${stem}_after)
 
 fill: | $(FLOW_RESULTS)/5_2_route.odb
