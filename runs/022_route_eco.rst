@@ -3,8 +3,8 @@ Timing repair on the detailed routes
 
 The sign-off closes timing on the routed block, and the project's
 guidelines fix the last violations by an ECO on the routed database. This
-record sets up two stages for that (``make route-timing`` and ``make
-route-eco``, commits d28b14d and da7b86d) and what was found while making
+record sets up three stages for that (``make route-timing``, ``make
+route-eco`` and ``make route-vt``, commits d28b14d, da7b86d and 1557fd3) and what was found while making
 them run on ``gcd``, the only ORFS design on the machine. The block's own
 route is in the section "The block" below once it has been run.
 
@@ -77,6 +77,35 @@ extracted parasitics. With every net estimated from the global routes
 instead, it started at -45.5 ps and again changed nothing. So the stage has
 been seen to run to a clean route, not yet to repair anything; whether it
 repairs the block's misses is for the block's route to show.
+
+Threshold-voltage swap
+----------------------
+
+``make route-vt`` (1557fd3) was tried on a second ``gcd`` route built with
+the project's targets and ``ASAP7_USE_VT="RVT LVT SLVT"`` (work folder
+``build_reco/gcd3``, one thread). Synthesis had put every logic cell on
+SLVT, so nothing could be made faster: the stage kept no swap. For a test,
+a scratch script swapped the 188 SLVT logic cells to RVT on the routed
+database (same outlines and pins, so the wires stayed valid), and the copy's
+SDC was set to a 400 ps clock, 40 ps input delays and no output delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted route
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - before (all logic cells RVT)
+     - -67.77 ps
+     - -1,875.7 ps
+     - +5.99 ps
+   * - after ``make route-vt`` (54 swaps in one pass, 42 s)
+     - +18.65 ps
+     - 0
+     - +5.99 ps
+
+The after figures come from a new extraction of the swapped database.
 
 The block
 ---------
