@@ -30,6 +30,11 @@ route_read_spef $spef
 set setup_margin [expr {[env_var_exists_and_non_empty ROUTE_SETUP_MARGIN] ? $::env(ROUTE_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 set max_passes 20
+# Each trial is timed incrementally on the whole block; the stage stops
+# between endpoints when its time is up and keeps what it has.
+set minutes [expr {[env_var_exists_and_non_empty ROUTE_VT_MINUTES] ? $::env(ROUTE_VT_MINUTES) : 60}]
+set deadline [expr {[clock seconds] + 60 * $minutes}]
+set timed_out 0
 
 # the next faster flavour of a master, or "" if there is none or the cell
 # keeps its flavour
@@ -132,6 +137,10 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   }
   set gained 0
   foreach target $targets {
+    if {[clock seconds] > $deadline} {
+      set timed_out 1
+      break
+    }
     lassign $target pin cells
     set slack [endpoint_slack $pin]
     if {$slack >= $setup_margin} {
@@ -169,9 +178,12 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   incr kept $gained
   puts [format "route-vt: pass %d, %d endpoints under the target, %d swaps kept, worst setup %.2f ps, worst hold %.2f ps" \
     $pass [llength $targets] $gained [sta::worst_slack -max] [sta::worst_slack -min]]
-  if {!$gained} {
+  if {!$gained || $timed_out} {
     break
   }
+}
+if {$timed_out} {
+  utl::warn FLW 3 "route-vt: stopped after $minutes minutes (ROUTE_VT_MINUTES) with endpoints left to try"
 }
 
 puts "route-vt: $kept swaps kept"
