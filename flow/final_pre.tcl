@@ -3,3 +3,42 @@
 # platform's extraction rules at the layers' minimum width.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Supply pins on no net: global_connect passes over a dont_touch cell, and
+# the spare gates and ties of databases placed before the spares were
+# connected at their creation (run 021) reached the final stage so. Such
+# cells are connected here by the design's own global connection rules and
+# keep their dont_touch.
+set block [ord::get_db_block]
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected $inst
+      break
+    }
+  }
+}
+set cleared {}
+foreach inst $unconnected {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend cleared $inst
+  }
+}
+global_connect
+foreach inst $cleared {
+  $inst setDoNotTouch 1
+}
+set left 0
+foreach inst $unconnected {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr left
+    }
+  }
+}
+puts "final_pre: [llength $unconnected] cells had supply pins on no net, $left pins left"
+if {$left} {
+  error "final_pre: $left supply pins are still on no net"
+}

@@ -101,6 +101,11 @@ foreach {group pattern} $groups {
     }
   }
 
+  # Supply pins first: global_connect passes over a dont_touch cell, and
+  # run 021's sign-off found the spare gates' and ties' 170 supply pins on
+  # no net.
+  global_connect
+
   # The gates and the tie are kept from the resizer. A dont_touch flop
   # stops the tree builder (ODB-0370), so the flops are left free.
   foreach inst $members {
