@@ -274,7 +274,7 @@ proc free_spare {inst} {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [string match spare_*_tie [$net getName]]} {
+    if {$net ne "NULL" && [regexp {^spare_.*_tie(_net)?$} [$net getName]]} {
       $net setDoNotTouch 0
       disconnect $iterm
       $net setDoNotTouch 1
@@ -416,7 +416,7 @@ proc patch_net {reference near} {
       # a constant comes from a tie cell of its own beside the load
       set master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
       set tie [odb::dbInst_create $block $master eco_b_tie_$tie_count]
-      set net [odb::dbNet_create $block eco_b_tie_$tie_count]
+      set net [odb::dbNet_create $block eco_b_tie_${tie_count}_net]
       incr tie_count
       [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
       $tie setLocation {*}$near

@@ -42,3 +42,21 @@ puts "final_pre: [llength $unconnected] cells had supply pins on no net, $left p
 if {$left} {
   error "final_pre: $left supply pins are still on no net"
 }
+
+# A net may not share a cell's name, since the Verilog netlist gives both
+# one name space: the sign-off's netlist reader stopped on the spare ties of
+# databases placed before their nets were named apart (run 021). Such a net
+# takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  if {[$block findNet ${name}_net] ne "NULL"} {
+    error "final_pre: net $name shares a cell's name, and ${name}_net is taken"
+  }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "final_pre: $renamed nets renamed apart from cells of the same name"

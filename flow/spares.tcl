@@ -72,7 +72,10 @@ foreach {group pattern} $groups {
   }
 
   set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${group}_tie]
-  set tie_net [odb::dbNet_create $block spare_${group}_tie]
+  # A net may not share its cell's name: in the Verilog netlist they share
+  # one name space, and the sign-off's netlist reader stopped on run 021's
+  # spare ties.
+  set tie_net [odb::dbNet_create $block spare_${group}_tie_net]
   [$tie findITerm L] connect $tie_net
   set members [list $tie]
 
