@@ -206,9 +206,19 @@ report_tns -min
 
 # setup first, then hold, whose slower cells must leave setup where setup
 # ended or at its target
-set kept [repair_check setup $setup_margin $start_floors]
+# ROUTE_VT_CHECKS can leave one out (setup, hold or both, the default).
+set checks [expr {[env_var_exists_and_non_empty ROUTE_VT_CHECKS] ? $::env(ROUTE_VT_CHECKS) : "setup hold"}]
+foreach check $checks {
+  if {$check ni {setup hold}} {
+    error "route-vt: ROUTE_VT_CHECKS takes setup and hold, not '$check'"
+  }
+}
+set kept 0
+if {"setup" in $checks} {
+  incr kept [repair_check setup $setup_margin $start_floors]
+}
 set start_floors [list [expr {min([sta::worst_slack -max], $setup_margin)}] [lindex $start_floors 1]]
-if {!$timed_out} {
+if {"hold" in $checks && !$timed_out} {
   incr kept [repair_check hold $hold_margin $start_floors]
 }
 if {$timed_out} {
