@@ -1,0 +1,55 @@
+Run 021 routed in detail, and its sign-off
+==========================================
+
+Run 021's global route (the frozen RTL e1fc773 with the flow of 1d004a5 on
+run 020's tree, record "016 to 021: the tree's wires at global route, and the router's first round on the thinned grid", setup
+-39.0 ps and hold +9.6 ps at global route) was routed in detail with
+``make detail-route FLOW_WORK=build/r021 FLOW_THREADS=14`` on the flow of
+cd0c2ce (the route stage of 2dc504d), with the machine otherwise idle for
+the router's first three rounds. Thread count 14, pinned for this run.
+
+Detailed route
+--------------
+
+``reports/route_rounds.txt``:
+
+.. code-block:: text
+
+   run                      round kind             violations  minutes  memory_mb    peak_mb
+   5_2_route                    0 optimization          28538     34.5      36226      39443
+   5_2_route                    1 optimization           3757     44.5      37510      42262
+   5_2_route                    2 optimization           2183     18.4      37030      42262
+   5_2_route                    3 optimization             73      7.9      36905      42262
+   5_2_route                    4 guides_tiles             21      1.6      36845      42262
+   5_2_route                    5 guides_tiles              8      0.7      36845      42262
+   5_2_route                    6 guides_tiles              2      0.3      36845      42262
+   5_2_route                    7 guides_tiles              2      0.4      36845      42262
+   5_2_route                    8 stubborn_tiles            0      0.6      36845      42262
+
+Pin access took 7.8 min, the whole route 1 h 49 min, and the router ended
+with no violations. Wire 1,280.5 mm (M2 208.7, M3 330.2, M4 291.3, M5 203.0,
+M6 216.3, M7 31.1 mm) and 1,089,525 vias. Against run 009 (the RTL before
+freeze, older grid, 8 threads): 28,538 violations after the first round
+against 41,623, 3,757 after the second against 8,224, and the route ran to
+its end inside one session. The first round matched the scratch
+measurement on run 017's global route (27,574).
+
+Timing on the extracted route
+-----------------------------
+
+``make route-timing`` (OpenRCX with the platform's rules, both corners):
+
+.. code-block:: text
+
+   setup  WNS -55.71 ps   TNS -5,458.2 ps
+   hold   WNS  -1.54 ps   TNS     -4.08 ps
+   slew   15 pins over the 320 ps limit (worst 389 ps, bank 1's checked_tag
+          scan flops and a repair buffer)
+
+The extracted route reads 17 ps worse than the global route's estimate
+(-39.0 ps). The worst path runs from an intake register
+(``u_intake.entry_depends[56]``) to bank 3's ``read_tag[30]``: the launching
+register's clock arrives at 548.2 ps and the capturing one's at 495.7 ps, so
+52.5 ps of the miss is the tree's skew between the centre and bank 3, and a
+``BUFx10`` driving 25 loads (41.4 fF) reaches bank 3 over a wire that adds
+about 110 ps to the next gate.
