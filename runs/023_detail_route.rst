@@ -53,3 +53,66 @@ register's clock arrives at 548.2 ps and the capturing one's at 495.7 ps, so
 52.5 ps of the miss is the tree's skew between the centre and bank 3, and a
 ``BUFx10`` driving 25 loads (41.4 fF) reaches bank 3 over a wire that adds
 about 110 ps to the next gate.
+
+Sign-off of the route before any repair on it
+---------------------------------------------
+
+The route as the router left it was filled, finished and streamed to GDS in
+a copy of the work folder (``build/r022``, ``make gds FLOW_THREADS=6``, 15
+min) and judged by ``signoff run signoff/sf_slice.toml -D work=r022``
+(50 min, beside the threshold-voltage swap below and an aborted CI run):
+``SIGNOFF FAIL``, 13 checks passed. What it showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing, lvs, drc
+     - every item passed; only the pending rows for the shorts, the routing
+       rules and the DRC rules failed, since nothing failed under them (the
+       DRC deck ran on 152 of the 756 windows)
+   * - clocks
+     - every item passed, the clock slew at the reset synchronizer among
+       them; only its pending row failed
+   * - electrical
+     - port buffers passed; slew 25 pins over 320 ps at SS in both modes
+       (worst 389 ps), none at TT or FF
+   * - slack
+     - setup at SS -55.7 ps over 354 of 38,124 endpoints (the flow's own
+       extraction read -55.71 ps); one output, ``snp_ack_crd``, -1.3 ps
+       from the reset synchronizer's second stage; hold -3.2 ps at FF over
+       7 endpoints (``scan_in`` ports to bank 0's ``held_word`` scan
+       inputs), -0.03 ps at TT on one, met at SS
+   * - grid
+     - 170 supply pins on no net: the spare gates and ties, which
+       ``global_connect`` passes over because they are marked dont-touch
+       (fixed in 7e3d69b)
+   * - rtl, structure, crossings, equiv, gatesim, power, ir
+     - stopped in the netlist reader: each spare group's tie cell and its
+       net share a name, which Verilog does not allow (fixed in f8e9bb3);
+       parasitics failed on the same five nets
+   * - record
+     - the figures moved from run 009's
+
+Threshold-voltage swap
+----------------------
+
+``make route-vt ROUTE_VT_MINUTES=50 FLOW_THREADS=4`` on the route in
+``build/r021`` (flow of 1557fd3 with the hold phase of later commits,
+which the time limit did not reach):
+
+.. code-block:: text
+
+   before   setup -55.71 ps, hold -1.54 ps
+   pass 1   387 endpoints under 0 ps, 553 swaps kept, setup -43.62 ps
+   pass 2   153 endpoints, 59 swaps, -35.17 ps
+   pass 3    96 endpoints, 23 swaps, -31.52 ps
+   pass 4    88 endpoints, 10 swaps, -31.36 ps, stopped at 50 min
+   after    setup -31.36 ps (TNS -666.5 ps), hold -1.54 ps (new extraction)
+
+The swaps took 299 of the 387 failing endpoints over 0 ps, but each pass
+gained less than the one before. The remaining paths have not been read
+cell by cell; the worst one before the swap owed 52.5 ps to the skew
+between the centre's and bank 3's clocks, which no swap of a logic cell
+changes.
