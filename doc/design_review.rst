@@ -181,11 +181,15 @@ sign-off run that closes their class.
        15.7%). M3 is reserved more at global route so that vertical wiring
        moves to M5 and M7. On the thinned grid and the density of 0.42 the
        first round left 27,574 violations (17,993 on M2, where the cell
-       pins are reached) in 72 min at 6 threads, peak 36.5 GB; M2 is now
-       reserved more (0.50). The detailed route can stop at a round
-       boundary and continue from its database (``make route-continue``).
-       The full route is not yet run.
-     - Runs 010, 017, 019; ``make grid-tracks``
+       pins are reached) in 72 min at 6 threads, peak 36.5 GB; M2 reserved
+       more (0.50) was tried at global route and rejected (run 020). The
+       detailed route can stop at a round boundary and continue from its
+       database (``make route-continue``). Run 021's global route was
+       routed to zero violations in nine rounds and 1 h 49 min at 14
+       threads (28,538 after the first, 3,757 after the second, peak
+       42.3 GB), and the sign-off's routing, LVS and DRC checks passed on
+       it (the DRC deck on 152 of 756 windows).
+     - Runs 010, 017, 019, 021 (record 023); ``make grid-tracks``
    * - C-2
      - The band's logic crowds at the centre while its corners are empty.
      - At a placement density of 0.60 the placer packed the band's logic
@@ -216,16 +220,24 @@ sign-off run that closes their class.
        bounded repair; no gate enable among the worst paths. That loss was
        in the trunk (C-3), not in the centre-to-bank wires as first read.
        With the trunk kept up and setup repair bounded at 200 iterations,
-       -36.8 ps over 376 endpoints at global route (run 018). Not met.
-     - Runs 010, 015 to 018
+       -36.8 ps over 376 endpoints at global route (run 018). Run 021
+       routed: -55.7 ps over 354 endpoints at sign-off, 52.5 ps of it on
+       the worst path being skew between the centre's and bank 3's clocks;
+       after 645 threshold-voltage swaps on the route (``make route-vt``),
+       -31.4 ps over 75 endpoints at sign-off. Not met.
+     - Runs 010, 015 to 018, 021 (record 023)
    * - C-5
      - Slew at the macro clock-gate outputs, clock slew at the reset
        synchronizer, ``scan_in[0]`` without a port buffer.
      - Macro clock gates swapped to ICGx8DC at placement (410f69b); each
        ``scan_in`` gets its own port buffer at the stitch, kept by the
        re-stitch (a1e021c). The synchronizer's clock slew came from moving
-       its clock pin up the tree, which the new tree no longer does.
-     - Runs 010 to 015; sign-off not yet run
+       its clock pin up the tree, which the new tree no longer does. At
+       sign-off on run 021's route the port buffers and every clock item
+       passed; data slew is over 320 ps at 22 pins at SS (worst 389 ps), none of
+       them a clock gate's output (three are clock-gate enable inputs in
+       bank 0).
+     - Runs 010 to 015, 021 (record 023)
    * - C-6
      - Static IR 6.5% at TT against 3%.
      - The grid of 8ef5f19 with taps in the band gave 29% less worst drop
@@ -237,17 +249,25 @@ sign-off run that closes their class.
      - DRC from the grid: M7 wider than 640 nm, V6 spacing, M4 and V4
        spacing at the centre column's north end.
      - The macro stacks' M5 and M7 pads were 1.5 um wide; four columns keep
-       them at 366 and 374 nm (6fbb7a1). V6 and the M4 and V4 cluster are
-       not yet checked.
-     - Run 010
+       them at 366 and 374 nm (6fbb7a1). The sign-off's DRC passed on run
+       021's route in the 152 of 756 windows that its deck ran on; the
+       other windows have not been checked.
+     - Runs 010, 021 (record 023)
    * - C-8
      - The sign-off's routing rule item was killed for memory beside CI.
-     - Open: needs a routed database and the machine to itself.
-     -
+     - On run 021's route the item ran to its end and passed, beside the
+       threshold-voltage swap (CI, started beside it, was stopped by the
+       project's memory watchdog).
+     - Run 021 (record 023)
    * - C-9
      - The flow's last slack against the sign-off's is not recorded.
-     - Open: needs a routed database.
-     -
+     - On run 021's route the flow's extraction (``make route-timing``,
+       OpenRCX) read setup -55.71 ps before and -31.36 ps after the swaps,
+       the sign-off -55.713 and -31.361 ps; hold -1.54 ps at the fast
+       corner against the sign-off's -3.2 ps at FF and -0.03 ps at TT
+       (the flow has no TT corner). The global route's estimate was 17 ps
+       better than the extraction (-39.0 ps).
+     - Run 021 (record 023)
    * - C-10
      - Stepping B must fit the layout.
      - Five spare groups of 19 cells beside each bank's write control and
