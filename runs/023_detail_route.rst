@@ -116,3 +116,40 @@ gained less than the one before. The remaining paths have not been read
 cell by cell; the worst one before the swap owed 52.5 ps to the skew
 between the centre's and bank 3's clocks, which no swap of a logic cell
 changes.
+
+Sign-off after the swap
+-----------------------
+
+``make gds FLOW_WORK=build/r021 FLOW_THREADS=8`` (fill, final report and
+GDS, 13 min, with the final stage of f8e9bb3, which connected the spare
+cells' supply pins and renamed the five tie nets), then ``signoff run
+signoff/sf_slice.toml --record`` with ``build/sf_slice`` linked to
+``build/r021`` (39 min) and the project's own checks on the final
+database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sf_slice (not signed off): 25 passed; failed: ir, slack;
+   open: electrical
+
+   slack        setup/func/SS   -31.4 ps, 75 of 38,124 endpoints, worst
+                                u_intake.entry_depends[183] to bank 3's macro_row[1]
+                output_setup    -1.3 ps, snp_ack_crd from u_reset_sync.stage[1]
+                hold TT / FF    -0.03 ps on 1 endpoint / -3.2 ps on 7 (scan_in[6]
+                                to bank 0's held_word scan inputs), both modes
+   electrical   slew/SS         22 pins over 320 ps (worst 389 ps), both modes
+   ir           passed          VDD 1.43% (10.0 mV), VSS 1.37% (9.6 mV) at the
+                                bump sources; failed only on its pending row
+   passed       grid, equiv, rtl, structure, crossings, parasitics, gatesim,
+                power (78.7 mW), lvs, drc (152 of 756 windows), routing,
+                clocks, sdc, constrained, exceptions, corners, macros,
+                bench, mutants, coverage, design, placement, size, lock
+
+   check-floorplan   all passed (chains 82 and 2,546 to 2,547 flops)
+   slvt-share        8.7% of 93,045 cells (at most 35%)
+   scan-shift        passed, 473 s
+   four-state        passed
+
+The output-setup item had no pending row when the run started, and the IR
+row had no failure under it; the rows were corrected after the run, which
+was not repeated.

@@ -28,3 +28,5 @@ run,commit,work folder,stage,victim depth,synthesis cells,placed cells,utilizati
 020,e1fc773 with the flow of 04ced49,r020,clock tree,16,80041,,,-25.2,-2648,296,,200 setup-repair iterations after the tree: -25.2 ps against -48.4 ps in run 015; hold met with 2132 cells
 020,e1fc773 with the flow of 04ced49,r020,global route,16,80041,,,-204.1,,,0,M2 reserved at 0.50: 12 extra rounds and setup -204.1 ps and hold -72.2 ps before repair; M2 back to 0.30; stopped
 021,e1fc773 with the flow of 1d004a5 on run 020's tree,r021,global route,16,80041,,,-39.0,-3564,357,0,best global route so far: -106.2 ps before and -39.0 ps after repair; hold +9.6 ps with 735 cells; band cut lines 94.1/92.8/92.8% on M2/M4/M6
+021,e1fc773 with the flows of 1d004a5 to global route and cd0c2ce for the detailed route,r021,detailed route,16,80041,,,-55.7,-5458,354,0,routed to 0 violations in nine rounds and 1 h 49 min at 14 threads; extracted setup 17 ps worse than at global route; sign-off's setup the same
+021,the same after make route-vt (1557fd3 and later) and the final stage of f8e9bb3,r021,sign-off,16,80025,93045,,-31.4,-667,75,0,645 threshold-voltage swaps; SIGNOFF FAIL with 25 checks passed (setup and hold and one output and slew miss); IR 1.43/1.37%
