@@ -143,7 +143,7 @@ database:
    passed       grid, equiv, rtl, structure, crossings, parasitics, gatesim,
                 power (78.7 mW), lvs, drc (152 of 756 windows), routing,
                 clocks, sdc, constrained, exceptions, corners, macros,
-                bench, mutants, coverage, design, placement, size, lock
+                bench, mutants, coverage, design, placement, size, goals, lock
 
    check-floorplan   all passed (chains 82 and 2,546 to 2,547 flops)
    slvt-share        8.7% of 93,045 cells (at most 35%)
