@@ -153,3 +153,26 @@ database:
 The output-setup item had no pending row when the run started, and the IR
 row had no failure under it; the rows were corrected after the run, which
 was not repeated.
+
+Hold by slower flavours
+-----------------------
+
+``make route-vt ROUTE_VT_CHECKS=hold FLOW_ARGS=HOLD_SLACK_MARGIN=3`` on a
+copy of the swapped route (``build/r023``, 2 threads): 71 endpoints under
+3 ps at the fast corner, no swap kept. The failing paths hold no cell that
+can be made slower: the sign-off's worst, ``scan_in[6]`` to bank 0's
+``held_word[288]`` scan input, runs through two hold buffers and the port
+buffer, all ``BUFx2_ASAP7_75t_R`` already. These misses need delay cells,
+that is ``make route-eco`` (or an insertion of its own), which has not been
+run on the block.
+
+What follows
+------------
+
+- Hold: delay cells on the 7 FF and 1 TT endpoints by ``make route-eco``
+  or a smaller insertion on the routed database, then a new route of the
+  nets touched.
+- Setup: the skew between the centre's registers and bank 3's, which the
+  swaps cannot change, and the long buffered nets into bank 3.
+- The output ``snp_ack_crd`` (-1.3 ps) and the 22 slew pins.
+- Stepping B's ECO on this final database.
