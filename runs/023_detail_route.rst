@@ -151,8 +151,9 @@ database:
    four-state        passed
 
 The output-setup item had no pending row when the run started, and the IR
-row had no failure under it; the rows were corrected after the run, which
-was not repeated.
+row had no failure under it; the rows were corrected after the run. With
+them, ``signoff run --only slack,electrical`` on the same database (8 min)
+gave both checks OPEN: every failing item under a pending row.
 
 Hold by slower flavours
 -----------------------
