@@ -153,7 +153,8 @@ database:
 The output-setup item had no pending row when the run started, and the IR
 row had no failure under it; the rows were corrected after the run. With
 them, ``signoff run --only slack,electrical`` on the same database (8 min)
-gave both checks OPEN: every failing item under a pending row.
+gave both checks OPEN: every failing item under a pending row; ``--only
+ir`` (19 min) passed with the IR row gone.
 
 Hold by slower flavours
 -----------------------
