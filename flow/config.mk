@@ -87,6 +87,11 @@ endif
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export HOLD_SLACK_MARGIN = 10
+# Hold at global route keeps a wider margin. Run 021 left the worst hold
+# endpoint at +9.6 ps on the global routes with a 10 ps margin, and the
+# sign-off on its detailed route read -3.2 ps at FF on the same scan-input
+# paths: the extracted route took 12.8 ps from them. 15 ps covers that drop.
+export GRT_HOLD_SLACK_MARGIN = 15
 
 # final
 export PRE_FINAL_REPORT_TCL = $(SF_FLOW)/final_pre.tcl

@@ -33,6 +33,9 @@ repair_design_helper
 # Run 017 stopped this repair after 15 iterations at -74 ps while it was
 # still gaining (-128 ps to -78 ps in the first 10).
 repair_timing_helper -setup -max_iterations 200 -repair_tns 0 -skip_last_gasp
+# the margin at global route (GRT_HOLD_SLACK_MARGIN, config.mk) covers the
+# hold that the detailed route takes from the global route's estimate
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 puts "grt_post: [repair_hold_bounded [ord::get_db_block] grt_post] cells from hold repair"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
