@@ -50,8 +50,10 @@ include flow/flow.mk
 include flow/eco.mk
 
 # the whole sign-off from a clean checkout: the flow to GDS, the command,
-# then the project's own scripts on the final database; each step runs even
-# when one before it failed, and the target fails if any did
+# the project's own scripts on the final database, then stepping B's ECO on
+# that database and its sign-off, and the hand-off views of both revisions.
+# Each step runs even when one before it failed (B's ECO only where the base
+# has its GDS), and the target fails if any did.
 signoff: | $(FLOW_RESULTS)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
@@ -59,4 +61,9 @@ signoff: | $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory slvt-share CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	bash scripts/four_state.sh || status=1; \
+	$(MAKE) --no-print-directory views REV=a || status=1; \
+	if $(MAKE) --no-print-directory eco-b ECO_BASE=$(FLOW_RESULTS)/6_final.odb; then \
+		signoff run $(SIGNOFF_CONFIG_B) --out build/signoff/full_b || status=1; \
+		$(MAKE) --no-print-directory views REV=b || status=1; \
+	else status=1; fi; \
 	exit $$status

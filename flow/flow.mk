@@ -3,6 +3,9 @@ FLOW_RESULTS := $(FLOW_WORK)/results
 
 # runs repeat exactly only at a fixed thread count
 FLOW_THREADS ?= 8
+# the detailed router, alone on the machine (42 GB at its peak in run 021),
+# takes more: run 021 routed in 1 h 49 min at 14
+ROUTE_THREADS ?= 14
 
 # the platform sets DONT_USE_CELLS itself, so the full list goes on the
 # command line. DFFHQx4 has no scan twin.
@@ -28,7 +31,7 @@ ROUTE_TABLE = $(FLOW_WORK)/reports/route_rounds.txt
 
 define detail_route
 	@status=0; stem=$(2); \
-	ROUTE_FROM=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_continue.tcl RUN_LOG_NAME_STEM=$$stem || status=1; \
+	ROUTE_FROM=$(1) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_continue.tcl RUN_LOG_NAME_STEM=$$stem || status=1; \
 	python3 flow/route_rounds.py $(FLOW_WORK)/logs/$$stem.log $(ROUTE_TABLE) || status=1; \
 	exit $$status
 endef
@@ -58,7 +61,23 @@ $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_2_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb
 	$(call detail_route,5_1_grt,5_2_route)
 
-$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_2_route.odb
+# closing on the detailed route: setup by threshold-voltage swap, which
+# changes no wire, for at most ROUTE_VT_MINUTES; then slew and hold by the
+# resizer with new delay cells and an incremental route of the nets touched;
+# then the timing on a last extraction for the record. Each step reads
+# parasitics extracted from the route as it then stands. The stamp holds
+# the last timing report's figures.
+ROUTE_CLOSED = $(FLOW_RESULTS)/5_2_route.closed
+
+$(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
+	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
+	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS=setup
+	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='design hold'
+	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
+	grep -h "^worst slack\|^tns" $$(ls -t $(FLOW_WORK)/logs/5_2_route_eco_*_after.log | head -1) > $@.next
+	mv $@.next $@
+
+$(FLOW_RESULTS)/5_route.odb: | $(ROUTE_CLOSED)
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -88,11 +107,7 @@ place: | $(FLOW_RESULTS)/2_floorplan.odb
 cts: | $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-route: | $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt
-	$(call detail_route,5_1_grt,5_2_route)
-	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+route: | $(FLOW_RESULTS)/5_route.odb
 
 final: | $(FLOW_RESULTS)/5_route.odb
 	$(call route_clean,$(FLOW_RESULTS)/5_route.odb)
@@ -132,7 +147,7 @@ route-eco:
 	@status=0; round=$$(( $$(ls $(FLOW_WORK)/logs/5_2_route_eco_*_repair.log 2>/dev/null | wc -l) + 1 )); \
 	stem=5_2_route_eco_$$round; \
 	$(call route_timing,5_2_route,$${stem}_before) || exit 1; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
 	python3 flow/route_rounds.py $(FLOW_WORK)/logs/$${stem}_repair.log $(ROUTE_TABLE) || status=1; \
 	test $$status = 0 || exit 1; \
 	$(call route_timing,5_2_route,$${stem}_after)
@@ -147,9 +162,14 @@ route-vt:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_vt.tcl RUN_LOG_NAME_STEM=$${stem}_swap && \
 	$(call route_timing,5_2_route,$${stem}_after)
 
+# fill on the route as it stands, closed or not (make route-close first
+# for the flow's own order)
 fill: | $(FLOW_RESULTS)/5_2_route.odb
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route-close
+route-close: | $(ROUTE_CLOSED)
 
 .PHONY: gds
 gds: | $(FLOW_RESULTS)/6_final.odb

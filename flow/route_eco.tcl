@@ -6,6 +6,16 @@
 # are taken out, and the global and detailed routers route those nets again
 # round the wires that stay. The route before the first repair is kept
 # as 5_2_route.pre_eco.odb.
+# ROUTE_ECO_REPAIRS names the repairs to run (design, setup, hold; all three
+# unless set). The closing step of the flow runs design and hold only, after
+# the threshold-voltage swap has taken setup as far as it goes without new
+# wires, since every net that the setup repair tries loses its wires.
+set repairs [expr {[info exists ::env(ROUTE_ECO_REPAIRS)] && $::env(ROUTE_ECO_REPAIRS) ne "" ? $::env(ROUTE_ECO_REPAIRS) : "design setup hold"}]
+foreach repair $repairs {
+  if {$repair ni {design setup hold}} {
+    error "route-eco: ROUTE_ECO_REPAIRS takes design, setup and hold, not '$repair'"
+  }
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/route_save.tcl
@@ -48,9 +58,16 @@ if {![grt::have_routes]} {
   error "route-eco: 5_2_route.odb keeps no global route"
 }
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup -max_iterations 200 -repair_tns 0 -skip_last_gasp
-puts "route-eco: [repair_hold_bounded $block route-eco] cells from hold repair"
+puts "route-eco: repairs $repairs"
+if {"design" in $repairs} {
+  repair_design_helper
+}
+if {"setup" in $repairs} {
+  repair_timing_helper -setup -max_iterations 200 -repair_tns 0 -skip_last_gasp
+}
+if {"hold" in $repairs} {
+  puts "route-eco: [repair_hold_bounded $block route-eco] cells from hold repair"
+}
 
 # new and resized cells
 set movable [dict create]
@@ -103,13 +120,19 @@ puts "route-eco: [dict size $touched] nets changed, [llength $unwired] without w
 source $flow_dir/grt_pre.tcl
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
-# The new cells need access points, so the pin access runs again.
-log_cmd detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1 \
-  {*}[route_stock_arguments]
-set violations [route_store_violations]
+# The new cells need access points, so the pin access runs again. With no
+# net to route again the detailed router is not started (its pin access
+# alone took 7.8 minutes on the block in run 021).
+if {[dict size $touched] || [llength $unwired]} {
+  log_cmd detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1 \
+    {*}[route_stock_arguments]
+  set violations [route_store_violations]
+} else {
+  puts "route-eco: no net changed, no detailed route"
+}
 if {![design_is_routed]} {
   error "route-eco: nets left unrouted"
 }
