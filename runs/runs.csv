@@ -30,3 +30,5 @@ run,commit,work folder,stage,victim depth,synthesis cells,placed cells,utilizati
 021,e1fc773 with the flow of 1d004a5 on run 020's tree,r021,global route,16,80041,,,-39.0,-3564,357,0,best global route so far: -106.2 ps before and -39.0 ps after repair; hold +9.6 ps with 735 cells; band cut lines 94.1/92.8/92.8% on M2/M4/M6
 021,e1fc773 with the flows of 1d004a5 to global route and cd0c2ce for the detailed route,r021,detailed route,16,80041,,,-55.7,-5458,354,0,routed to 0 violations in nine rounds and 1 h 49 min at 14 threads; extracted setup 17 ps worse than at global route; sign-off's setup the same
 021,the same after make route-vt (1557fd3 and later) and the final stage of f8e9bb3,r021,sign-off,16,80025,93045,,-31.4,-667,75,0,645 threshold-voltage swaps; SIGNOFF FAIL with 25 checks passed (setup and hold and one output and slew miss); IR 1.43/1.37%
+024,22821ec's stages from a clean clone on a new machine,sf_slice (clone),global route,16,80041,,,-38.93,-3512,,0,hold repaired to 15 ps at global route (2210 cells) with no setup lost; worst paths lose 63 to 84 ps to clock OCV derates on clock paths of over 500 ps sharing only the root
+024,the same,sf_slice (clone),detailed route,16,80041,,,-45.79,-4660,,0,0 violations in nine rounds and 47 min at 14 threads; hold +1.79 ps at the fast corner before repair on the route (run 021 -1.54 ps)
