@@ -46,10 +46,11 @@ Stages and times
        1,098,230 vias; peak 42.3 GB
    * - closing step: threshold-voltage swap (``make route-vt
        ROUTE_VT_CHECKS=setup``, part of ``make route-close``)
-     - at most 60 min
+     - 50 min (13 passes, ended when a pass kept nothing)
      - on the extracted route before any swap: setup -45.79 ps (TNS
        -4,659.8 ps), hold +1.79 ps at the fast corner (run 021: -55.71 ps
-       and -1.54 ps); passes below
+       and -1.54 ps); after 636 swaps setup -21.56 ps (TNS -417.5 ps, 53
+       endpoints), hold +1.79 ps; passes below
 
 Detailed route rounds (``reports/route_rounds.txt``):
 
@@ -78,6 +79,13 @@ Threshold-voltage swap passes (``logs/5_2_route_vt_1_swap.log``):
    route-vt: setup pass 3, 99 endpoints under 0.0 ps, 20 swaps kept, worst setup -25.39 ps, worst hold 1.79 ps
    route-vt: setup pass 4, 57 endpoints under 0.0 ps, 15 swaps kept, worst setup -21.56 ps, worst hold 1.79 ps
    route-vt: setup pass 5, 54 endpoints under 0.0 ps, 4 swaps kept, worst setup -21.56 ps, worst hold 1.79 ps
+   ...
+   route-vt: setup pass 13, 53 endpoints under 0.0 ps, 0 swaps kept, worst setup -21.56 ps, worst hold 1.79 ps
+   route-vt: 636 swaps kept
+
+From pass 5 on the worst endpoint did not move: its path holds no cell
+left to swap, and the 53 endpoints left are those whose clocks differ as
+described below.
 
 Hold margin at global route
 ---------------------------
