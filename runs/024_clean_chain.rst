@@ -83,9 +83,9 @@ Threshold-voltage swap passes (``logs/5_2_route_vt_1_swap.log``):
    route-vt: setup pass 13, 53 endpoints under 0.0 ps, 0 swaps kept, worst setup -21.56 ps, worst hold 1.79 ps
    route-vt: 636 swaps kept
 
-From pass 5 on the worst endpoint did not move: its path holds no cell
-left to swap, and the 53 endpoints left are those whose clocks differ as
-described below.
+From pass 5 on the worst slack did not move. The paths of the 53
+endpoints left have not been read on the route; at global route the worst
+ones were those of the section below.
 
 Hold margin at global route
 ---------------------------
