@@ -168,8 +168,32 @@ global route stopped after 51 of its 200 iterations on
 ``u_resolve.update_valid[0]`` and its last pass swapped 969 cells to a
 faster threshold voltage; it cannot remove a difference in the clocks.
 
+``make clock-groups`` on ``5_1_grt.odb`` (placement estimates of the
+clock wires, no derates):
+
+.. code-block:: text
+
+   corner slow
+   group                pins    min ps   mean ps    max ps   skew ps
+   core registers      17829     470.6     502.8     544.6      73.9
+   macro clocks           16     404.5     420.0     435.8      31.3
+   clock-gate clocks     101     234.0     385.0     467.4     233.4
+   pclk registers         86      86.9      87.9      88.3       1.4
+   corner fast
+   core registers      17829     257.8     282.9     307.4      49.6
+   macro clocks           16     229.4     237.6     246.6      17.2
+   clock-gate clocks     101     139.7     218.9     260.7     121.1
+   pclk registers         86      46.8      47.4      47.9       1.1
+
+The core registers sit about 500 ps down the tree at SS. The clock gates'
+clock pins spread from 234 to 467 ps: the latest gates are reached deep in
+the tree, and the leaves behind them, with the gate's own delay on top,
+are among the latest, which sets the balance's target for every other
+branch.
+
 What this points at, not yet run: a shorter insertion delay (fewer delay
-cells, by a faster latest branch), delay that every branch needs moved
+cells, by a faster latest branch, for instance the clock gates fed from
+higher in the tree), delay that every branch needs moved
 above the split so that it is common, or the centre's launching registers
 led by the balance's per-register leads (``balance_clock``'s ``leads``),
 judged first on the slack of the paths that those registers capture.
