@@ -6,6 +6,9 @@ FLOW_THREADS ?= 8
 # the detailed router, alone on the machine (42 GB at its peak in run 021),
 # takes more: run 021 routed in 1 h 49 min at 14
 ROUTE_THREADS ?= 14
+# The router of the closing step held 45.7 GB at 14 threads in run 024, on
+# a 47 GB machine, so it runs at fewer.
+ROUTE_ECO_THREADS ?= 8
 
 # the platform sets DONT_USE_CELLS itself, so the full list goes on the
 # command line. DFFHQx4 has no scan twin.
@@ -147,7 +150,7 @@ route-eco:
 	@status=0; round=$$(( $$(ls $(FLOW_WORK)/logs/5_2_route_eco_*_repair.log 2>/dev/null | wc -l) + 1 )); \
 	stem=5_2_route_eco_$$round; \
 	$(call route_timing,5_2_route,$${stem}_before) || exit 1; \
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
+	$(ORFS) NUM_CORES=$(ROUTE_ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
 	python3 flow/route_rounds.py $(FLOW_WORK)/logs/$${stem}_repair.log $(ROUTE_TABLE) || status=1; \
 	test $$status = 0 || exit 1; \
 	$(call route_timing,5_2_route,$${stem}_after)

@@ -114,8 +114,12 @@ check_placement -verbose
 # net that it tries, kept or not.
 set touched [changed_nets $block $before]
 set unwired [unwired_nets $block]
+# and the nets of every cell within a row height of a new or resized one
+set halo [[lindex [$block getRows] 0] getSite]
+set halo [$halo getHeight]
+lassign [neighbour_nets $block $movable $halo $touched] touched beside
 route_unwire $touched
-puts "route-eco: [dict size $touched] nets changed, [llength $unwired] without wires, to route again"
+puts "route-eco: [dict size $touched] nets changed or beside a changed cell ($beside beside), [llength $unwired] without wires, to route again"
 # with the global-route stage's layer settings
 source $flow_dir/grt_pre.tcl
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt

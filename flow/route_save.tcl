@@ -112,3 +112,62 @@ proc route_unwire {nets} {
     }
   }
 }
+
+# signal and clock nets on the cells that lie within the halo given (in
+# database units) of a cell named in cells (a dict keyed by name), added to
+# nets (a dict keyed by name). A new cell beside a routed one can leave that
+# cell's pins with no access point past the old wires (DRT-1231, seen on the
+# block in run 024's first closing step), so their nets are routed again too.
+proc neighbour_nets {block cells halo nets} {
+  set bin 5000
+  set boxes [dict create]
+  foreach name [dict keys $cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    for {set bx [expr {[$box xMin] / $bin}]} {!$near && $bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {!$near && $by <= [$box yMax] / $bin} {incr by} {
+        if {![dict exists $boxes "$bx,$by"]} {
+          continue
+        }
+        foreach other [dict get $boxes "$bx,$by"] {
+          lassign $other x0 y0 x1 y1
+          if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] 1
+        incr added
+      }
+    }
+  }
+  return [list $nets $added]
+}
