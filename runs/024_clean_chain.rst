@@ -87,6 +87,32 @@ From pass 5 on the worst slack did not move. The paths of the 53
 endpoints left have not been read on the route; at global route the worst
 ones were those of the section below.
 
+Closing step: slew and hold on the route
+----------------------------------------
+
+``make route-eco ROUTE_ECO_REPAIRS='design hold'`` (the second half of
+``make route-close``, flow of 22821ec) on the swapped route:
+
+.. code-block:: text
+
+   repair_design: 12 slew violations, 10 buffers in 12 nets
+   route-eco: 268 endpoints within 10 ps of hold, worst 1.8 ps, 10.9 ps a cell at the fast corner, bound 0.26% of 104338 cells
+   route-eco: hold sweep 1, no endpoint left within the margin, 265 cells
+   route-eco: 275 cells added, 0 resized, 0 removed
+   route-eco: 896 nets changed, 275 without wires, to route again
+
+The detailed router then ran its first rounds over the whole block (1,584
+then 852 violations) at 14 threads and up to 45.7 GB of the machine's 47,
+and stopped 12 s into the third with ``DRT-1231``: two pins of cells that
+the repair had not touched, ``u_victim_buffer.g_entry[2].line[12]`` (SE)
+and bank 2's ``merged_word[417]`` (D), had no access point, where new
+cells beside them and the old wires of their nets left none. The database
+stayed as the swap left it. The stage now also takes the wires off the
+nets of every cell within a row height of a new or resized cell (84a6573;
+a scratch session on the route found 70 such nets round the three cells
+matched by the two names and 5,760 round 309 cells taken at random, in
+under a second), and routes at ``ROUTE_ECO_THREADS`` (8) for memory.
+
 Hold margin at global route
 ---------------------------
 
