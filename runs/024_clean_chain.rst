@@ -113,6 +113,17 @@ a scratch session on the route found 70 such nets round the three cells
 matched by the two names and 5,760 round 309 cells taken at random, in
 under a second), and routes at ``ROUTE_ECO_THREADS`` (8) for memory.
 
+The second try (``make route-eco ROUTE_ECO_REPAIRS='design hold'`` on the
+same swapped route, flow of 84a6573, 8 threads) repaired the same 275
+cells and took the wires off 4,019 nets (3,123 of them beside a changed
+cell); its router reached 40.7 GB in its first round and was killed by the
+kernel for memory (exit 137) in that round, with a CI run started beside it
+(itself stopped by the memory watchdog at 2 GB free). The route stays as
+the swap left it (setup -21.56 ps, hold +1.79 ps at the fast corner); fill,
+final, GDS and the sign-off of run 024 were not run. Whether the neighbour
+nets avoid ``DRT-1231`` is not known. The closing step's router needs the
+machine to itself, like the main route.
+
 Hold margin at global route
 ---------------------------
 
