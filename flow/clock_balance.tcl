@@ -234,6 +234,8 @@ proc balance_trim_taps {block} {
 # Registers are brought to the latest leaf net's mean arrival, macros to that
 # less their lead, at both corners. A macro's hold time is the same at every
 # corner while clock delays shrink at the fast one, so the lead binds there.
+# leads maps a register's instance name to its lead on the target in ps at
+# the slow corner (a lag where negative), as clock_skew.tcl gives them.
 # Each round starts with the refresh command, which gives the parasitics that
 # the round measures: placement estimates after the tree, global routes at
 # global route.
@@ -276,12 +278,15 @@ proc balance_clock {block macro_lead leads steps master rounds {refresh {estimat
       if {[[$iterm getInst] isBlock]} {
         set lead $macro_lead
       }
-      dict for {pattern value} $leads {
-        if {[string match $pattern [[$iterm getInst] getName]]} {
-          set lead $value
-        }
+      set leads_pair [list $lead $lead]
+      set name [[$iterm getInst] getName]
+      if {[dict exists $leads $name]} {
+        # a register's own lead is given at the slow corner and scaled to
+        # the fast one by the ratio of the targets
+        set value [dict get $leads $name]
+        set leads_pair [list $value [expr {$value * [lindex $targets 1] / [lindex $targets 0]}]]
       }
-      dict set balance_slack $iterm [lmap target $targets arrival $pair {expr {$target - $lead - $arrival}}]
+      dict set balance_slack $iterm [lmap target $targets arrival $pair lead $leads_pair {expr {$target - $lead - $arrival}}]
     }
     set balance_most [dict create]
     lassign [balance_bounds $root] least most

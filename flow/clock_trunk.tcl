@@ -175,6 +175,7 @@ dict for {region pins} $free {
 }
 
 # gated nets
+set ::clock_split_gates [dict create]
 # A gate whose registers lie in more than one region gets a tap in each, so
 # that every channel has trees of its own below the gate.
 foreach inst [$block getInsts] {
@@ -264,9 +265,11 @@ foreach inst [$block getInsts] {
   # An ICGx1 gave 400 to 700 ps of slew at the slow corner on a net to four
   # or five taps up to 150 um apart, so a split gate is given more drive.
   $inst swapMaster [$db findMaster $split_gate]
+  dict set ::clock_split_gates [$inst getName] 1
 }
 
 # clock gates hang on their node, one level above the region trees
+# Split gates hang on the node itself where split_on_node is set.
 # Macro gates stand at their macros' pins and take the node's net directly.
 # The other gates of a node are taken in groups of at most gate_group in
 # order of height, each group behind a tap at its centre, because 48 gates of
@@ -276,7 +279,8 @@ dict for {node pins} $gates {
   set others {}
   foreach iterm $pins {
     $iterm disconnect
-    if {[string match "*g_macro*" [[$iterm getInst] getName]] || [llength $pins] <= 4} {
+    if {[string match "*g_macro*" [[$iterm getInst] getName]] || [llength $pins] <= 4 ||
+        $split_on_node && [dict exists $::clock_split_gates [[$iterm getInst] getName]]} {
       $iterm connect [dict get $nodes $node]
     } else {
       lappend others [list [lindex [clock_centre $iterm] 1] $iterm]

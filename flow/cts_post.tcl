@@ -11,11 +11,14 @@ set block [ord::get_db_block]
 # at the highest net whose whole subtree is early. The first round counts
 # 20 ps a cell at the slow corner and 10 ps at the fast one, later rounds
 # the measured median.
+# Each leaf group's target is moved by its offset (clock_skew.tcl).
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_skew.tcl]
+source [file join [file dirname [info script]] clock_offsets.tcl]
 puts [format "cts_post: %d region taps taken out" [balance_trim_taps $block]]
 set macro_lead 50
 set delay_cell BUFx2_ASAP7_75t_L
-balance_clock $block $macro_lead [dict create] {20 10} $delay_cell 6
+balance_clock $block $macro_lead [skew_leads $block $clock_offsets] {20 10} $delay_cell 6
 detailed_placement
 
 # the port budgets count from the registers' mean arrival, which the

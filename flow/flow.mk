@@ -205,6 +205,28 @@ clock-groups:
 	done; \
 	exit $$status
 
+# clock offsets by leaf group: the worst setup slack between the tree's
+# leaf groups on a database with a tree (the global route's unless
+# CLOCK_PAIRS_ODB names another), then flow/clock_offsets.tcl from it, added to
+# the offsets that built that database. The limit keeps every offset within
+# 30 ps, and paths of up to 70 ps are read, so that no path left out can
+# fall below 10 ps.
+CLOCK_PAIRS = $(FLOW_WORK)/reports/clock_pairs.txt
+CLOCK_PAIRS_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+CLOCK_OFFSETS_SOURCE ?= make clock-offsets on $(notdir $(CLOCK_PAIRS_ODB))
+.PHONY: clock-pairs clock-offsets
+clock-pairs:
+	CHECK_ODB=$(abspath $(CLOCK_PAIRS_ODB)) \
+	CLOCK_PAIRS_OUT=$(CLOCK_PAIRS) CLOCK_PAIRS_SLACK=70 \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_pairs.tcl RUN_LOG_NAME_STEM=clock_pairs \
+		OPENROAD_CMD='openroad -exit -no_init -threads 2'
+
+clock-offsets: clock-pairs
+	python3 scripts/clock_offsets.py $(CLOCK_PAIRS) $(CLOCK_PAIRS).groups flow/clock_offsets.tcl.next \
+		--base flow/clock_offsets.tcl --limit 30 --slack-max 70 \
+		--source "$(CLOCK_OFFSETS_SOURCE)"
+	mv flow/clock_offsets.tcl.next flow/clock_offsets.tcl
+
 .PHONY: bump-sources
 bump-sources:
 	CHECK_ODB=$(CHECK_ODB) openroad -exit -no_init -no_splash -threads 2 scripts/bump_sources.tcl

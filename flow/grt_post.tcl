@@ -23,7 +23,9 @@ proc grt_balance_refresh {} {
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
-balance_clock [ord::get_db_block] 50 [dict create] {20 10} BUFx2_ASAP7_75t_L 6 grt_balance_refresh
+source [file join [file dirname [info script]] clock_skew.tcl]
+source [file join [file dirname [info script]] clock_offsets.tcl]
+balance_clock [ord::get_db_block] 50 [skew_leads [ord::get_db_block] $clock_offsets] {20 10} BUFx2_ASAP7_75t_L 6 grt_balance_refresh
 grt_balance_refresh
 puts "grt_post: after the clock balance"
 report_worst_slack -max
