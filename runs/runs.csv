@@ -32,3 +32,6 @@ run,commit,work folder,stage,victim depth,synthesis cells,placed cells,utilizati
 021,the same after make route-vt (1557fd3 and later) and the final stage of f8e9bb3,r021,sign-off,16,80025,93045,,-31.4,-667,75,0,645 threshold-voltage swaps; SIGNOFF FAIL with 25 checks passed (setup and hold and one output and slew miss); IR 1.43/1.37%
 024,22821ec's stages from a clean clone on a new machine,sf_slice (clone),global route,16,80041,,,-38.93,-3512,,0,hold repaired to 15 ps at global route (2210 cells) with no setup lost; worst paths lose 63 to 84 ps to clock OCV derates on clock paths of over 500 ps sharing only the root
 024,the same,sf_slice (clone),detailed route,16,80041,,,-45.79,-4660,,0,0 violations in nine rounds and 47 min at 14 threads; hold +1.79 ps at the fast corner before repair on the route (run 021 -1.54 ps)
+025,765ac5b from a clean clone on a slower machine,sf_slice (clone),detailed route,16,80041,,,-45.79,-4660,,0,repeats run 024 to the hundredth through the detailed route; 0 violations in nine rounds and 1 h 34 min at 14 threads against 47 min
+025,the same after make route-vt,sf_slice (clone),detailed route after the swap,16,80041,,,-21.56,-424,53,0,624 swaps in 8 passes to the 60 min limit; the same worst slack as run 024's 13 passes; no final database
+026,ae176ae with split_on_node 1 and split_gate ICGx8DC and offsets from run 025's global route,sf_slice (clone),global route after setup repair,16,80041,,,-35.34,-1227,112,,tree target 495.5 to 438.1 ps at SS; 3.5 ps better than run 025 with a third of its failing endpoints but more hold to repair; stopped for memory in hold repair
