@@ -93,8 +93,9 @@ detailed route without fill, since no final database of the base existed.
 - Route: 756 nets without wires routed again. The router held 40.5 GB at
   4 threads (the whole die's workers in its first round, with few nets to
   route); its first round reached 30% with 1,528 violations after 18 min.
-  Its first round reached 40% after 27 min. Why a route of 756 nets takes
-  this long and this much memory was not read. The ECO's fill, final
+  Its first round ended after 1 h 12 min with 4,973 violations (peak
+  41.2 GB). Why a route of 756 nets takes this long and this much memory
+  was not read. The ECO's fill, final
   report, GDS and cell count are given below once they have run.
 
 Where the setup is lost: leaf groups
