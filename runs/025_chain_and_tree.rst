@@ -94,9 +94,11 @@ detailed route without fill, since no final database of the base existed.
   4 threads (the whole die's workers in its first round, with few nets to
   route); its first round reached 30% with 1,528 violations after 18 min.
   Its first round ended after 1 h 12 min with 4,973 violations (peak
-  41.2 GB). Why a route of 756 nets takes this long and this much memory
-  was not read. The ECO's fill, final
-  report, GDS and cell count are given below once they have run.
+  41.2 GB). Its second round had reached 60% with 2,798 violations after
+  about 50 min when it was stopped by hand, since it could not end within
+  the session. Why a route of 756 nets takes this long and this much
+  memory was not read. The ECO's fill, final report, GDS and cell count
+  did not run.
 
 Where the setup is lost: leaf groups
 ------------------------------------
