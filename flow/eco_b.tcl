@@ -618,14 +618,16 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 # every net that keeps its wires is held as fixed shapes (route_held), in
-# one pass: a patch whose route ends with violations stops before its final
-# stage, since no stage routes B's violations again yet
+# one pass; make route-fix-b takes up any violations left, from the report
+# named here, and fill follows on a route without violations (eco_fill.tcl)
 route_held $block $route_args $::env(REPORTS_DIR)/6_0_eco_drc.rpt [changed_cells $block $before]
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+if {![design_is_routed]} {
+  error "eco_b: nets left unrouted"
+}
 
 estimate_parasitics -global_routing
 timing_summary "patched timing on global-route parasitics"
-write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+# a fill of an earlier patch route is stale
+file delete $results/6_1_fill.odb $results/6_1_fill.sdc
+write_db $results/6_0_route.odb
+write_sdc -no_timestamp $results/6_0_route.sdc

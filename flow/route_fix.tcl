@@ -3,7 +3,11 @@
 # violations between new wires and held ones that its router cannot move;
 # the wires of every net that they name come off and are routed again here.
 # ROUTE_FIX_REPORT names the report in the reports folder, and the pass
-# writes its own violations to the same report.
+# writes its own violations to the same report. ROUTE_FIX_STAGE names the
+# routed database in the results folder (5_2_route unless set; stepping B's
+# patch route is 6_0_route) and ROUTE_FIX_SDC its constraints (5_1_grt.sdc
+# unless set); the pass replaces that database and keeps the one before as
+# its .previous.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_save.tcl]
 erase_non_stage_variables route
@@ -11,7 +15,9 @@ erase_non_stage_variables route
 if {![env_var_exists_and_non_empty ROUTE_FIX_REPORT]} {
   error "route-fix: ROUTE_FIX_REPORT names no report"
 }
-load_design 5_2_route.odb 5_1_grt.sdc
+set stage [expr {[env_var_exists_and_non_empty ROUTE_FIX_STAGE] ? $::env(ROUTE_FIX_STAGE) : "5_2_route"}]
+set sdc [expr {[env_var_exists_and_non_empty ROUTE_FIX_SDC] ? $::env(ROUTE_FIX_SDC) : "5_1_grt.sdc"}]
+load_design $stage.odb $sdc
 set block [ord::get_db_block]
 set nets [route_report_nets $::env(REPORTS_DIR)/$::env(ROUTE_FIX_REPORT)]
 route_unwire $nets
@@ -21,4 +27,4 @@ route_held $block [list -verbose 1 {*}[route_stock_arguments]] \
 if {![design_is_routed]} {
   error "route-fix: nets left unrouted"
 }
-route_write $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.previous.odb
+route_write $::env(RESULTS_DIR)/$stage.odb $::env(RESULTS_DIR)/$stage.previous.odb
