@@ -70,7 +70,9 @@ $(FLOW_RESULTS)/5_2_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb
 # closing on the detailed route: setup by threshold-voltage swap, which
 # changes no wire, for at most ROUTE_VT_MINUTES; then slew and hold by the
 # resizer with new delay cells and a held route of the nets touched, then
-# up to three passes of make route-fix while the route has violations; then
+# the router's rule check over the whole route (make route-check), and up to
+# three passes of make route-fix and the check while the route has
+# violations; then
 # the timing on a last extraction for the record. Each step reads
 # parasitics extracted from the route as it then stands. The stamp holds
 # the last timing report's figures.
@@ -80,9 +82,11 @@ $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS=setup
 	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='design hold'
+	$(MAKE) --no-print-directory route-check
 	for pass in 2 3 4; do \
 		$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb) && break; \
 		$(MAKE) --no-print-directory route-fix || exit 1; \
+		$(MAKE) --no-print-directory route-check || exit 1; \
 	done
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(call route_timing,5_2_route,5_2_route_closed)
@@ -164,10 +168,21 @@ route-eco:
 	test $$status = 0 || exit 1; \
 	$(call route_timing,5_2_route,$${stem}_after)
 
+# the router's rule check over the whole written route, in a session of
+# its own; its count replaces the held route's own, which misses the rules
+# whose edge lies on a held wire (flow/route_check.tcl)
+ROUTE_CHECK_REPORT ?= 5_route_check_drc.rpt
+.PHONY: route-check
+route-check:
+	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route-check: no $(FLOW_RESULTS)/5_2_route.odb" >&2; exit 1; }
+	$(ORFS) NUM_CORES=$(ROUTE_ECO_THREADS) ROUTE_CHECK_REPORT=$(ROUTE_CHECK_REPORT) \
+		run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_check_$$(( $$(ls $(FLOW_WORK)/logs/5_2_route_check_*.log 2>/dev/null | wc -l) + 1 ))
+
 # the nets named in a violation report of the detailed router routed
-# again with every other net held, one pass a session (the closing step's
-# own report unless ROUTE_FIX_REPORT names another)
-ROUTE_FIX_REPORT ?= 5_route_held_drc.rpt
+# again with every other net held, one pass a session (the whole-route
+# check's report unless ROUTE_FIX_REPORT names another)
+ROUTE_FIX_REPORT ?= $(ROUTE_CHECK_REPORT)
 .PHONY: route-fix
 route-fix:
 	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route-fix: no $(FLOW_RESULTS)/5_2_route.odb" >&2; exit 1; }
