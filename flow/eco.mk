@@ -56,21 +56,30 @@ eco-b-patch: $(FLOW_RESULTS_B)/6_0_eco.odb
 $(FLOW_RESULTS_B)/6_0_route.odb: | $(FLOW_RESULTS_B)/6_0_eco.odb
 	test -f $@ || { echo "eco: no routed result; the base $(ECO_BASE) has no routes"; exit 1; }
 
-# up to three passes of make route-fix-b while the patch's route has
-# violations, then fill on a route without any
+# the router's check over the whole patch route (as make route-check for
+# the base), up to three passes of make route-fix-b and the check while it
+# has violations, then fill on a route without any
 $(FLOW_RESULTS_B)/6_1_fill.odb: | $(FLOW_RESULTS_B)/6_0_route.odb
+	$(MAKE) --no-print-directory route-check-b
 	for pass in 1 2 3; do \
 		$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb) && break; \
 		$(MAKE) --no-print-directory route-fix-b || exit 1; \
+		$(MAKE) --no-print-directory route-check-b || exit 1; \
 	done
 	$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb)
 	$(ORFS_B) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_fill
 	test -f $@
 
+route-check-b:
+	@test -f $(FLOW_RESULTS_B)/6_0_route.odb || { echo "route-check-b: no $(FLOW_RESULTS_B)/6_0_route.odb" >&2; exit 1; }
+	$(ORFS_B) ROUTE_CHECK_STAGE=6_0_route ROUTE_CHECK_SDC=6_0_route.sdc ROUTE_CHECK_REPORT=6_0_eco_drc.rpt \
+		run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl \
+		RUN_LOG_NAME_STEM=6_0_route_check_$$(( $$(ls $(FLOW_WORK_B)/logs/6_0_route_check_*.log 2>/dev/null | wc -l) + 1 ))
+
 # the nets named in the patch route's violation report routed again with
 # every other net held, one pass a session, as make route-fix does for the
 # base
-.PHONY: route-fix-b
+.PHONY: route-fix-b route-check-b
 route-fix-b:
 	@test -f $(FLOW_RESULTS_B)/6_0_route.odb || { echo "route-fix-b: no $(FLOW_RESULTS_B)/6_0_route.odb" >&2; exit 1; }
 	@status=0; stem=6_0_route_fix_$$(( $$(ls $(FLOW_WORK_B)/logs/6_0_route_fix_*.log 2>/dev/null | wc -l) + 1 )); \
