@@ -188,8 +188,12 @@ sign-off run that closes their class.
        routed to zero violations in nine rounds and 1 h 49 min at 14
        threads (28,538 after the first, 3,757 after the second, peak
        42.3 GB), and the sign-off's routing, LVS and DRC checks passed on
-       it (the DRC deck on 152 of 756 windows).
-     - Runs 010, 017, 019, 021 (record 023); ``make grid-tracks``
+       it (the DRC deck on 152 of 756 windows). The closing step's held
+       route (run 028) counted 0 violations, and sign-off's routing check
+       found 1,122 between its new wires and held ones, which the router
+       does not check from the held side; ``make route-check`` now checks
+       the whole route before fill. Open.
+     - Runs 010, 017, 019, 021 (record 023), 028; ``make grid-tracks``
    * - C-2
      - The band's logic crowds at the centre while its corners are empty.
      - At a placement density of 0.60 the placer packed the band's logic
@@ -209,8 +213,11 @@ sign-off run that closes their class.
        M2 and M4 (west stage 170 ps); clock nets above the leaves now keep
        to M5 to M7, and the tree is balanced again on the global routes:
        hold -30.3 to -10.3 ps before repair, met after it with 1,134 cells,
-       repaired in sweeps that stop when one gains nothing.
-     - Runs 010, 010f, 015 to 018
+       repaired in sweeps that stop when one gains nothing. After the
+       closing step's hold repair on the route (265 cells), hold met at
+       sign-off at every corner: +18.2, +12.5 and +5.3 ps at SS, TT and FF
+       (run 028).
+     - Runs 010, 010f, 015 to 018, 028
    * - C-4
      - Setup at SS with the frozen RTL's gate enables had never been
        placed.
@@ -224,8 +231,10 @@ sign-off run that closes their class.
        routed: -55.7 ps over 354 endpoints at sign-off, 52.5 ps of it on
        the worst path being skew between the centre's and bank 3's clocks;
        after 645 threshold-voltage swaps on the route (``make route-vt``),
-       -31.4 ps over 75 endpoints at sign-off. Not met.
-     - Runs 010, 015 to 018, 021 (record 023)
+       -31.4 ps over 75 endpoints at sign-off. Run 028 (run 025's route,
+       swapped, with the closing step's slew and hold cells): -24.3 ps
+       over 50 endpoints. Not met.
+     - Runs 010, 015 to 018, 021 (record 023), 028
    * - C-5
      - Slew at the macro clock-gate outputs, clock slew at the reset
        synchronizer, ``scan_in[0]`` without a port buffer.
@@ -236,23 +245,29 @@ sign-off run that closes their class.
        sign-off on run 021's route the port buffers and every clock item
        passed; data slew is over 320 ps at 22 pins at SS (worst 389 ps), none of
        them a clock gate's output (three are clock-gate enable inputs in
-       bank 0).
-     - Runs 010 to 015, 021 (record 023)
+       bank 0). After the closing step's slew repair on the route (10
+       buffers), 8 pins at SS, 3 at TT and 2 at FF (worst 388.5 ps) in run
+       028. Data slew not met.
+     - Runs 010 to 015, 021 (record 023), 028
    * - C-6
      - Static IR 6.5% at TT against 3%.
      - The grid of 8ef5f19 with taps in the band gave 29% less worst drop
        on VDD than without taps in a scratch analysis. The bump grid's
        origin is stated as an assumption in *Integration of sf_slice*.
-       Not yet measured at sign-off.
-     - Run 010 (scratch)
+       At sign-off: VDD 1.43% and VSS 1.37% at TT (runs 021 and 028),
+       within 3%.
+     - Run 010 (scratch), runs 021 and 028
    * - C-7
      - DRC from the grid: M7 wider than 640 nm, V6 spacing, M4 and V4
        spacing at the centre column's north end.
      - The macro stacks' M5 and M7 pads were 1.5 um wide; four columns keep
        them at 366 and 374 nm (6fbb7a1). The sign-off's DRC passed on run
        021's route in the 152 of 756 windows that its deck ran on; the
-       other windows have not been checked.
-     - Runs 010, 021 (record 023)
+       other windows have not been checked. On run 028's closing route
+       the deck found 373 markers in 3 rules (M2 and M3 corner-to-corner,
+       M4 spacing), each within 0.5 um of one of the held route's
+       violations (C-1).
+     - Runs 010, 021 (record 023), 028
    * - C-8
      - The sign-off's routing rule item was killed for memory beside CI.
      - On run 021's route the item ran to its end and passed, beside the
@@ -266,8 +281,10 @@ sign-off run that closes their class.
        the sign-off -55.713 and -31.361 ps; hold -1.54 ps at the fast
        corner against the sign-off's -3.2 ps at FF and -0.03 ps at TT
        (the flow has no TT corner). The global route's estimate was 17 ps
-       better than the extraction (-39.0 ps).
-     - Run 021 (record 023)
+       better than the extraction (-39.0 ps). On run 028's closing route
+       the flow read setup -24.29 ps and hold +5.26 ps at the fast corner,
+       the sign-off -24.292 ps and +5.259 ps at FF.
+     - Runs 021 (record 023) and 028
    * - C-10
      - Stepping B must fit the layout.
      - Five spare groups of 19 cells beside each bank's write control and

@@ -74,7 +74,8 @@ lvs, slack; open: electrical``.
   corner spacing, 138 M4 end-of-line keep-out, and others), one M4 short
   (``net18010`` to ``net22620`` at (189.161, 109.308) um); lvs failed on the
   same short, drc on 59 M2 and 257 M3 corner-to-corner markers and 57 M4
-  spacing markers in its 152 windows.
+  spacing markers in its 152 windows, each within 0.5 um of one of the
+  routing check's violations (a scratch comparison of the two reports).
 - Every other check passed: equivalence, gate-level simulation, bench,
   mutants, coverage, clocks, crossings, constraints, macros, grid,
   placement, structure, size.
