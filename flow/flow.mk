@@ -168,6 +168,16 @@ route-eco:
 	test $$status = 0 || exit 1; \
 	$(call route_timing,5_2_route,$${stem}_after)
 
+# the whole block routed again in detail from the guides that the route
+# keeps, after a repair on it (flow/route_redo.tcl)
+.PHONY: route-redo
+route-redo:
+	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route-redo: no $(FLOW_RESULTS)/5_2_route.odb" >&2; exit 1; }
+	@status=0; stem=5_2_route_redo_$$(( $$(ls $(FLOW_WORK)/logs/5_2_route_redo_*.log 2>/dev/null | wc -l) + 1 )); \
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_redo.tcl RUN_LOG_NAME_STEM=$$stem || status=1; \
+	python3 flow/route_rounds.py $(FLOW_WORK)/logs/$$stem.log $(ROUTE_TABLE) || status=1; \
+	exit $$status
+
 # the router's rule check over the whole written route, in a session of
 # its own; its count replaces the held route's own, which misses the rules
 # whose edge lies on a held wire (flow/route_check.tcl)

@@ -1,0 +1,56 @@
+# Detailed route of the whole block again from the guides that the database
+# keeps, after a repair on the route (make route-redo). The held route
+# (route_held in route_save.tcl) leaves violations between its new wires
+# and held ones that the router does not check (run 028: 1,122 at
+# sign-off); a whole route checks every wire. Every signal and clock
+# net's wire is taken off, the guides of the global and incremental global
+# routes stay, and the stock detailed route runs with its pin access. The
+# route before is kept as 5_2_route.previous.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] route_save.tcl]
+erase_non_stage_variables route
+
+load_design 5_2_route.odb 5_1_grt.sdc
+source_step_tcl PRE DETAIL_ROUTE
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+set wires 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+  odb::dbWire_destroy $wire
+  incr wires
+}
+if {[llength $unguided]} {
+  error "route-redo: [llength $unguided] routed nets have no guide, for example [lrange $unguided 0 4]"
+}
+puts "route-redo: $wires wires taken off"
+
+set arguments {}
+if {[env_var_exists_and_non_empty ROUTE_ROUNDS]} {
+  lappend arguments -droute_end_iter [expr {$::env(ROUTE_ROUNDS) - 1}]
+}
+lappend arguments {*}[route_stock_arguments]
+log_cmd detailed_route \
+  -output_drc $::env(REPORTS_DIR)/5_route_redo_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1 \
+  {*}$arguments
+route_store_violations
+
+source_step_tcl POST DETAIL_ROUTE
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_redo.log
+if {![design_is_routed]} {
+  error "route-redo: nets left unrouted"
+}
+route_write $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.previous.odb
