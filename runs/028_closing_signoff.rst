@@ -108,8 +108,16 @@ On the block the check read 2,245 markers on run 028's closing route
 (7.7 min, 36 GB at 8 threads), naming 1,841 nets, against sign-off's
 1,122 on the final database; the difference was not analysed (sign-off
 runs the checker on tiles of the layout of its own, and lists pairs).
-``make route-fix`` then routed those nets again with the rest held:
-see the follow-up below.
+``make route-fix`` then routed those nets again with the rest held (its
+1,841 nets taken off, 94,588 held): round 0 ended with 9,758 violations
+after 19.6 min at 8 threads (peak 40.2 GB), as many as the closing step's
+own first round, and the pass was stopped by hand at 15:20 UTC: a held
+pass costs as much as the first one whatever the number of nets, and each
+leaves new uncounted violations at its edge. On gcd, where three such
+passes reached the stock route's count, a whole route from the guides
+(``make route-redo``, f9c5ff1) took the held route's first pass with 7
+violations to 0 in four rounds and 1 min 22 s at 4 threads, and the
+whole-route check then read 2.
 
 What this run leaves
 --------------------
