@@ -38,22 +38,7 @@ if {$start eq "5_2_route"} {
   lappend arguments -no_pin_access
 }
 
-lappend arguments {*}[route_stock_arguments]
-
-log_cmd detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1 \
-  {*}$arguments
-
-route_store_violations
-
-source_step_tcl POST DETAIL_ROUTE
-
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
-}
+route_stock $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/drt_antennas.log $arguments
 report_design_area
 
 route_write $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.previous.odb

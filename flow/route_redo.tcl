@@ -40,17 +40,5 @@ set arguments {}
 if {[env_var_exists_and_non_empty ROUTE_ROUNDS]} {
   lappend arguments -droute_end_iter [expr {$::env(ROUTE_ROUNDS) - 1}]
 }
-lappend arguments {*}[route_stock_arguments]
-log_cmd detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_route_redo_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1 \
-  {*}$arguments
-route_store_violations
-
-source_step_tcl POST DETAIL_ROUTE
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_redo.log
-if {![design_is_routed]} {
-  error "route-redo: nets left unrouted"
-}
+route_stock $::env(REPORTS_DIR)/5_route_redo_drc.rpt $::env(REPORTS_DIR)/drt_antennas_redo.log $arguments
 route_write $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.previous.odb

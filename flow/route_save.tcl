@@ -14,6 +14,23 @@ proc route_stock_arguments {} {
   return $arguments
 }
 
+# The stock detailed route with the flow's options, then the count, the
+# detailed route's POST hook and the antenna report, shared by make
+# detail-route, route-continue and route-redo; fails on an unrouted net
+proc route_stock {report antennas arguments} {
+  log_cmd detailed_route \
+    -output_drc $report \
+    -drc_report_iter_step 5 \
+    -verbose 1 \
+    {*}$arguments {*}[route_stock_arguments]
+  route_store_violations
+  source_step_tcl POST DETAIL_ROUTE
+  check_antennas -report_file $antennas
+  if {![design_is_routed]} {
+    error "Design has unrouted nets."
+  }
+}
+
 # The count that the router ends with is kept in the database, and the later
 # stages start only where it is zero.
 proc route_store_violations {} {
