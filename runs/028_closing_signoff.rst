@@ -119,6 +119,15 @@ passes reached the stock route's count, a whole route from the guides
 violations to 0 in four rounds and 1 min 22 s at 4 threads, and the
 whole-route check then read 2.
 
+``make route-redo`` (f9c5ff1) on the closing route, 14 threads, started
+15:20 UTC: 96,428 wires taken off; round 0 ended with 28,446 violations
+(run 021's whole route: 28,538), round 1 with 3,989, and round 2 stood at
+2,707 at 70% when the project's memory watchdog stopped it at 16:40 UTC:
+a ``make -n signoff`` in a fresh clone, started beside it as a parse check,
+ran the flow's recursive make lines (make runs them under ``-n``), and the
+machine ran out of memory. No whole route of the closing step was written;
+its rounds so far follow run 021's.
+
 What this run leaves
 --------------------
 
@@ -128,3 +137,6 @@ What this run leaves
   slew pins (the closing step's slew repair left new ones on the nets that
   it changed).
 - Hold, output setup and IR met at sign-off on this layout.
+- The chain's recipe still routes the closing step with the held route,
+  which ``make route-check`` now refuses on the block; ``make route-redo``
+  has not yet been run to its end there.
