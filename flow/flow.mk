@@ -68,26 +68,37 @@ $(FLOW_RESULTS)/5_2_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb
 	$(call detail_route,5_1_grt,5_2_route)
 
 # closing on the detailed route: setup by threshold-voltage swap, which
-# changes no wire, for at most ROUTE_VT_MINUTES; then slew and hold by the
-# resizer with new delay cells and a held route of the nets touched, then
-# the router's rule check over the whole route (make route-check), and up to
-# three passes of make route-fix and the check while the route has
-# violations; then
-# the timing on a last extraction for the record. Each step reads
-# parasitics extracted from the route as it then stands. The stamp holds
-# the last timing report's figures.
+# changes no wire, for at most ROUTE_VT_MINUTES; then slew, setup and hold
+# by the resizer (new buffers and delay cells, a setup target of
+# ROUTE_SETUP_MARGIN and a slew target SLEW_MARGIN percent under the
+# limit, since the whole route that follows moves wires), the touched nets
+# routed globally only; then the whole block routed again in detail from
+# its guides (make route-redo), since a route of the touched nets round
+# held wires leaves violations that its router does not check (run 028:
+# 1,122 at sign-off); then the router's rule check over the whole route
+# (make route-check), up to three passes of make route-fix and the check
+# while the route has violations, and a last swap for setup and hold on
+# the new wires; then the timing on a last extraction for the record. Each
+# step reads parasitics extracted from the route as it then stands. The
+# stamp holds the last timing report's figures.
 ROUTE_CLOSED = $(FLOW_RESULTS)/5_2_route.closed
+ROUTE_SETUP_MARGIN ?= 10
+ROUTE_SLEW_MARGIN ?= 15
 
 $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS=setup
-	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='design hold'
+	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='design setup hold' ROUTE_ECO_DETAIL=none \
+		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) SLEW_MARGIN=$(ROUTE_SLEW_MARGIN)
+	$(MAKE) --no-print-directory route-redo
 	$(MAKE) --no-print-directory route-check
 	for pass in 2 3 4; do \
 		$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb) && break; \
 		$(MAKE) --no-print-directory route-fix || exit 1; \
 		$(MAKE) --no-print-directory route-check || exit 1; \
 	done
+	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
+	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS='setup hold'
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(call route_timing,5_2_route,5_2_route_closed)
 	grep -h "^worst slack\|^tns" $(FLOW_WORK)/logs/5_2_route_closed.log > $@.next
@@ -166,7 +177,7 @@ route-eco:
 	$(ORFS) NUM_CORES=$(ROUTE_ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
 	python3 flow/route_rounds.py $(FLOW_WORK)/logs/$${stem}_repair.log $(ROUTE_TABLE) || status=1; \
 	test $$status = 0 || exit 1; \
-	$(call route_timing,5_2_route,$${stem}_after)
+	test "$(ROUTE_ECO_DETAIL)" = none || $(call route_timing,5_2_route,$${stem}_after)
 
 # the whole block routed again in detail from the guides that the route
 # keeps, after a repair on it (flow/route_redo.tcl)

@@ -10,7 +10,18 @@
 # unless set). The closing step of the flow runs design and hold only, after
 # the threshold-voltage swap has taken setup as far as it goes without new
 # wires, since every net that the setup repair tries loses its wires.
+# ROUTE_ECO_DETAIL names how the nets taken off are routed in detail: held
+# (the default), with every other net held as fixed shapes, or none, where
+# the stage stops after the incremental global route and writes the
+# database with those nets unwired, for make route-redo to route the whole
+# block again from its guides. The held route leaves violations against held
+# wires that its router does not check (run 028: 1,122 at sign-off).
+# ROUTE_SETUP_MARGIN (ps) is the setup repair's target over zero.
 set repairs [expr {[info exists ::env(ROUTE_ECO_REPAIRS)] && $::env(ROUTE_ECO_REPAIRS) ne "" ? $::env(ROUTE_ECO_REPAIRS) : "design setup hold"}]
+set detail [expr {[info exists ::env(ROUTE_ECO_DETAIL)] && $::env(ROUTE_ECO_DETAIL) ne "" ? $::env(ROUTE_ECO_DETAIL) : "held"}]
+if {$detail ni {held none}} {
+  error "route-eco: ROUTE_ECO_DETAIL takes held or none, not '$detail'"
+}
 foreach repair $repairs {
   if {$repair ni {design setup hold}} {
     error "route-eco: ROUTE_ECO_REPAIRS takes design, setup and hold, not '$repair'"
@@ -63,7 +74,8 @@ if {"design" in $repairs} {
   repair_design_helper
 }
 if {"setup" in $repairs} {
-  repair_timing_helper -setup -max_iterations 200 -repair_tns 0 -skip_last_gasp
+  set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]
+  repair_timing_helper -setup -setup_margin $setup_margin -max_iterations 200 -repair_tns 100 -skip_last_gasp
 }
 if {"hold" in $repairs} {
   puts "route-eco: [repair_hold_bounded $block route-eco] cells from hold repair"
@@ -130,14 +142,25 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Every net that keeps its wires is held as fixed shapes while the router
 # runs, so that it routes only the nets without wires (route_held); make
 # route-fix takes up any violations left, from the report named here.
-if {[dict size $touched] || [llength $unwired]} {
+if {$detail eq "none"} {
+  # no detailed route: the count stored is that of the nets left without
+  # wires, so that no later stage takes the database for a clean route
+  set open [llength [unwired_nets $block]]
+  set property [odb::dbIntProperty_find $block route_violations]
+  if {$property eq "NULL"} {
+    odb::dbIntProperty_create $block route_violations $open
+  } elseif {$open} {
+    $property setValue $open
+  }
+  puts "route-eco: no detailed route, $open nets without wires left for make route-redo"
+} elseif {[dict size $touched] || [llength $unwired]} {
   set violations [route_held $block \
     [list -drc_report_iter_step 5 -verbose 1 {*}[route_stock_arguments]] \
     $::env(REPORTS_DIR)/5_route_held_drc.rpt [changed_cells $block $before]]
 } else {
   puts "route-eco: no net changed, no detailed route"
 }
-if {![design_is_routed]} {
+if {$detail eq "held" && ![design_is_routed]} {
   error "route-eco: nets left unrouted"
 }
 report_design_area

@@ -22,17 +22,19 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
+  # a net of more than one pin needs a guide, with wires or without (a
+  # net that route-eco ROUTE_ECO_DETAIL=none left unwired)
+  if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend unguided [$net getName]
+  }
   if {$wire eq "NULL"} {
     continue
-  }
-  if {[llength [$net getGuides]] == 0} {
-    lappend unguided [$net getName]
   }
   odb::dbWire_destroy $wire
   incr wires
 }
 if {[llength $unguided]} {
-  error "route-redo: [llength $unguided] routed nets have no guide, for example [lrange $unguided 0 4]"
+  error "route-redo: [llength $unguided] nets of two or more pins have no guide, for example [lrange $unguided 0 4]"
 }
 puts "route-redo: $wires wires taken off"
 
