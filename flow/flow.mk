@@ -84,13 +84,6 @@ $(FLOW_RESULTS)/5_2_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_CLOSED = $(FLOW_RESULTS)/5_2_route.closed
 ROUTE_SETUP_MARGIN ?= 10
 ROUTE_SLEW_MARGIN ?= 15
-# The last swap's hold floor (ps at the fast corner). The flow's extraction
-# and the sign-off read the same hold slack on the closing route (run 028:
-# +5.26 and +5.259 ps), so the last swap may take hold down to this from
-# the 10 ps that the resizer keeps; in run 029 the two paths left at
-# -2.08 ps shared their first cells with the worst hold path (+9.0 ps), and
-# every swap on them fell under a floor of 9 ps.
-ROUTE_LAST_HOLD_MARGIN ?= 3
 
 $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
@@ -105,7 +98,7 @@ $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
 		$(MAKE) --no-print-directory route-check || exit 1; \
 	done
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
-	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS='setup hold' HOLD_SLACK_MARGIN=$(ROUTE_LAST_HOLD_MARGIN)
+	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS='setup hold'
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(call route_timing,5_2_route,5_2_route_closed)
 	grep -h "^worst slack\|^tns" $(FLOW_WORK)/logs/5_2_route_closed.log > $@.next

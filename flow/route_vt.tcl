@@ -154,6 +154,21 @@ proc repair_check {check target start_floors} {
       if {![llength $swaps]} {
         continue
       }
+      # Where the endpoint gains too little, another path to it that the
+      # swaps did not touch binds; its cells are swapped too, for up to
+      # four paths (run 029: the last two endpoints gained 0.02 ps from
+      # their worst path's cells, which alone would have gained 9 ps).
+      for {set more 0} {$more < 4 && [endpoint_slack $pin $check] <= $slack + 0.1} {incr more} {
+        set next [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $next]} {
+          break
+        }
+        set added [swap_cells [path_cells [lindex $next 0]] $direction]
+        if {![llength $added]} {
+          break
+        }
+        lappend swaps {*}$added
+      }
       if {[swap_stands $check $pin $slack $floors]} {
         incr gained [llength $swaps]
         continue
