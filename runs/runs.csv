@@ -38,3 +38,4 @@ run,commit,work folder,stage,victim depth,synthesis cells,placed cells,utilizati
 027,34031f6 on run 025's swapped route,sf_slice (clone of run 025),closing step's held route,16,80041,,,,,,,nets that keep their wires held as fixed special wires: 275 repair cells and 5214 nets routed to 0 violations in 7 rounds and 52 min at 8 threads (peak 40.9 GB) against hours for a whole-block route; crashed writing access points (cured on gcd by taking held nets' pins off); no database
 027,8a2c465 on run 025's swapped route,sf_slice (clone of run 025),closing step's held route (fourth try),16,80041,,,,,,,first pass to 3 M1 spacing violations between clock nets at its ten-round cap (peak 44.0 GB) and written without a crash; the second pass in the same session stopped on DRT-0053; each pass now has a session of its own (make route-fix)
 028,21ded2d on run 025's swapped route,sf_slice (clone of run 025),closing step to GDS and sign-off,16,80025,,,-24.29,-357,50,,first sign-off of the current flow: SIGNOFF FAIL with hold output setup and IR met; setup and slew open; routing DRC and LVS failed on 1122 violations between new and held wires that the held route did not count; make route-check added
+029,5166b03 on run 028's closing route,sf_slice (clone of run 025),closing step with a whole route from the guides to GDS and sign-off,16,80025,94948,53.8,0.94,0,0,,first route that passes routing DRC LVS slack and electrical at sign-off; whole route from guides replaces the held route; route-check does not gate
