@@ -191,9 +191,12 @@ sign-off run that closes their class.
        it (the DRC deck on 152 of 756 windows). The closing step's held
        route (run 028) counted 0 violations, and sign-off's routing check
        found 1,122 between its new wires and held ones, which the router
-       does not check from the held side; ``make route-check`` now checks
-       the whole route before fill. Open.
-     - Runs 010, 017, 019, 021 (record 023), 028; ``make grid-tracks``
+       does not check from the held side; The closing step now routes the
+       whole block again from its guides after its repair (``make
+       route-redo``): in run 029 it ended at 0 after eight rounds in 1 h
+       34 min at 14 threads (peak 43.2 GB), and sign-off's routing, DRC
+       and LVS passed on it.
+     - Runs 010, 017, 019, 021 (record 023), 028, 029; ``make grid-tracks``
    * - C-2
      - The band's logic crowds at the centre while its corners are empty.
      - At a placement density of 0.60 the placer packed the band's logic
@@ -233,8 +236,11 @@ sign-off run that closes their class.
        after 645 threshold-voltage swaps on the route (``make route-vt``),
        -31.4 ps over 75 endpoints at sign-off. Run 028 (run 025's route,
        swapped, with the closing step's slew and hold cells): -24.3 ps
-       over 50 endpoints. Not met.
-     - Runs 010, 015 to 018, 021 (record 023), 028
+       over 50 endpoints. Run 029 (setup repair of every failing endpoint
+       to a 10 ps target, the whole route again, a last swap that also
+       takes the cells of further paths to an endpoint): +0.9 ps at SS at
+       sign-off. Met, with 0.9 ps of margin.
+     - Runs 010, 015 to 018, 021 (record 023), 028, 029
    * - C-5
      - Slew at the macro clock-gate outputs, clock slew at the reset
        synchronizer, ``scan_in[0]`` without a port buffer.
@@ -247,8 +253,9 @@ sign-off run that closes their class.
        them a clock gate's output (three are clock-gate enable inputs in
        bank 0). After the closing step's slew repair on the route (10
        buffers), 8 pins at SS, 3 at TT and 2 at FF (worst 388.5 ps) in run
-       028. Data slew not met.
-     - Runs 010 to 015, 021 (record 023), 028
+       028. With the repair aimed 15% under the limit and the whole route
+       after it, no pin over the limit at any corner in run 029.
+     - Runs 010 to 015, 021 (record 023), 028, 029
    * - C-6
      - Static IR 6.5% at TT against 3%.
      - The grid of 8ef5f19 with taps in the band gave 29% less worst drop
@@ -266,8 +273,9 @@ sign-off run that closes their class.
        other windows have not been checked. On run 028's closing route
        the deck found 373 markers in 3 rules (M2 and M3 corner-to-corner,
        M4 spacing), each within 0.5 um of one of the held route's
-       violations (C-1).
-     - Runs 010, 021 (record 023), 028
+       violations (C-1). On run 029's whole route: 0 markers in the
+       deck's 152 windows.
+     - Runs 010, 021 (record 023), 028, 029
    * - C-8
      - The sign-off's routing rule item was killed for memory beside CI.
      - On run 021's route the item ran to its end and passed, beside the
@@ -283,8 +291,9 @@ sign-off run that closes their class.
        (the flow has no TT corner). The global route's estimate was 17 ps
        better than the extraction (-39.0 ps). On run 028's closing route
        the flow read setup -24.29 ps and hold +5.26 ps at the fast corner,
-       the sign-off -24.292 ps and +5.259 ps at FF.
-     - Runs 021 (record 023) and 028
+       the sign-off -24.292 ps and +5.259 ps at FF. Run 029: the flow +0.94 and
+       +9.00 ps, the sign-off +0.936 ps at SS and +8.997 ps at FF.
+     - Runs 021 (record 023), 028 and 029
    * - C-10
      - Stepping B must fit the layout.
      - Five spare groups of 19 cells beside each bank's write control and
