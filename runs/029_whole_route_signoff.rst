@@ -133,7 +133,7 @@ clock slew 45.3 ps; 94,948 placed cells. ``signoff run --only slack
 sign-off was run again on the same layout (below).
 
 The project's own checks on the final database: ``make slvt-share``
-passed (SLVT 8.6% of 94,948 cells), ``make check-floorplan`` passed.
+passed (SLVT 8.6% of 94,948 cells), ``make check-floorplan`` passed, ``make scan-shift`` passed.
 
 Decisions
 ---------
@@ -156,4 +156,16 @@ Decisions
 The final layout of run 029 (``make layout-picture``), without the M8 and
 M9 grid.
 
-SIGNOFF_SECOND
+Second sign-off
+---------------
+
+``signoff run signoff/sf_slice.toml --out build/signoff/full`` again on the
+same layout with the renewed ``runs/signoff.csv`` (23:16 to about 23:55 UTC;
+``make scan-shift`` ran beside its first ten minutes):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make scan-shift`` passed on the final database (566 s).
