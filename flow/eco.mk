@@ -1,8 +1,7 @@
 # stepping B, synthesized apart and patched into the base layout
 
-# The patch's route has the machine to itself in make signoff, and its
-# router held 40 GB whatever the thread count (run 025, at 4), so it runs at
-# the closing step's count.
+# The patch and its global route run at the closing step's repair thread
+# count; the whole route after it (make route-redo-b) at ROUTE_THREADS.
 ECO_THREADS ?= $(ROUTE_ECO_THREADS)
 FLOW_WORK_B := $(CURDIR)/build/sf_slice_b
 FLOW_RESULTS_B := $(FLOW_WORK_B)/results
@@ -56,37 +55,48 @@ eco-b-patch: $(FLOW_RESULTS_B)/6_0_eco.odb
 $(FLOW_RESULTS_B)/6_0_route.odb: | $(FLOW_RESULTS_B)/6_0_eco.odb
 	test -f $@ || { echo "eco: no routed result; the base $(ECO_BASE) has no routes"; exit 1; }
 
-# the router's check over the whole patch route (as make route-check for
-# the base), up to three passes of make route-fix-b and the check while it
-# has violations, then fill on a route without any
-$(FLOW_RESULTS_B)/6_1_fill.odb: | $(FLOW_RESULTS_B)/6_0_route.odb
-	$(MAKE) --no-print-directory route-check-b
-	for pass in 1 2 3; do \
-		$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb) && break; \
-		$(MAKE) --no-print-directory route-fix-b || exit 1; \
-		$(MAKE) --no-print-directory route-check-b || exit 1; \
-	done
+# The patch route is closed as the base's closing step closes its route:
+# the whole block routed again in detail from its guides (make
+# route-redo-b), since the patch left its touched nets with a global route
+# only; then setup and hold by threshold-voltage swap on the new wires
+# (make route-vt-b), each step gated on the router's own count, and the
+# timing on a last extraction for the stamp. Fill follows.
+ROUTE_B = ROUTE_STAGE=6_0_route ROUTE_SDC=6_0_route.sdc
+ROUTE_CLOSED_B = $(FLOW_RESULTS_B)/6_0_route.closed
+route_timing_b = $(ORFS_B) $(ROUTE_B) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl ROUTE_EXTRACT=6_0_route RUN_LOG_NAME_STEM=$(1)
+
+$(ROUTE_CLOSED_B): | $(FLOW_RESULTS_B)/6_0_route.odb
+	$(MAKE) --no-print-directory route-redo-b
+	$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb)
+	$(MAKE) --no-print-directory route-vt-b
+	$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb)
+	$(call route_timing_b,6_0_route_closed)
+	grep -h "^worst slack\|^tns" $(FLOW_WORK_B)/logs/6_0_route_closed.log > $@.next
+	mv $@.next $@
+
+$(FLOW_RESULTS_B)/6_1_fill.odb: | $(ROUTE_CLOSED_B)
 	$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb)
 	$(ORFS_B) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_fill
 	test -f $@
 
-route-check-b:
-	@test -f $(FLOW_RESULTS_B)/6_0_route.odb || { echo "route-check-b: no $(FLOW_RESULTS_B)/6_0_route.odb" >&2; exit 1; }
-	$(ORFS_B) ROUTE_CHECK_STAGE=6_0_route ROUTE_CHECK_SDC=6_0_route.sdc ROUTE_CHECK_REPORT=6_0_eco_drc.rpt \
-		run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl \
-		RUN_LOG_NAME_STEM=6_0_route_check_$$(( $$(ls $(FLOW_WORK_B)/logs/6_0_route_check_*.log 2>/dev/null | wc -l) + 1 ))
-
-# the nets named in the patch route's violation report routed again with
-# every other net held, one pass a session, as make route-fix does for the
-# base
-.PHONY: route-fix-b route-check-b
-route-fix-b:
-	@test -f $(FLOW_RESULTS_B)/6_0_route.odb || { echo "route-fix-b: no $(FLOW_RESULTS_B)/6_0_route.odb" >&2; exit 1; }
-	@status=0; stem=6_0_route_fix_$$(( $$(ls $(FLOW_WORK_B)/logs/6_0_route_fix_*.log 2>/dev/null | wc -l) + 1 )); \
-	$(ORFS_B) ROUTE_FIX_STAGE=6_0_route ROUTE_FIX_SDC=6_0_route.sdc ROUTE_FIX_REPORT=6_0_eco_drc.rpt \
-		run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=$$stem || status=1; \
+# the whole patch route from its guides, at the base's router thread count
+.PHONY: route-redo-b route-vt-b
+route-redo-b:
+	@test -f $(FLOW_RESULTS_B)/6_0_route.odb || { echo "route-redo-b: no $(FLOW_RESULTS_B)/6_0_route.odb" >&2; exit 1; }
+	@status=0; stem=6_0_route_redo_$$(( $$(ls $(FLOW_WORK_B)/logs/6_0_route_redo_*.log 2>/dev/null | wc -l) + 1 )); \
+	$(ORFS_B) $(ROUTE_B) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_redo.tcl RUN_LOG_NAME_STEM=$$stem || status=1; \
 	python3 flow/route_rounds.py $(FLOW_WORK_B)/logs/$$stem.log $(FLOW_WORK_B)/reports/route_rounds.txt || status=1; \
 	exit $$status
+
+# setup and hold by threshold-voltage swap on the patch route, from its
+# extraction (make route-vt for the base)
+route-vt-b:
+	@test -f $(FLOW_RESULTS_B)/6_0_route.odb || { echo "route-vt-b: no $(FLOW_RESULTS_B)/6_0_route.odb" >&2; exit 1; }
+	@round=$$(( $$(ls $(FLOW_WORK_B)/logs/6_0_route_vt_*_swap.log 2>/dev/null | wc -l) + 1 )); \
+	stem=6_0_route_vt_$$round; \
+	$(call route_timing_b,$${stem}_before) && \
+	$(ORFS_B) $(ROUTE_B) ROUTE_VT_CHECKS='setup hold' run RUN_SCRIPT=$(CURDIR)/flow/route_vt.tcl RUN_LOG_NAME_STEM=$${stem}_swap && \
+	$(call route_timing_b,$${stem}_after)
 
 $(FLOW_RESULTS_B)/6_final.odb: | $(FLOW_RESULTS_B)/6_1_fill.odb
 	$(call route_clean,$(FLOW_RESULTS_B)/6_1_fill.odb)

@@ -607,27 +607,23 @@ if {!$routed} {
   exit
 }
 
-# route the touched nets again: the patch's nets, and every net on a cell
-# that was added, resized or moved or whose pins changed
+# the touched nets, the patch's and every net on a cell that was added,
+# resized or moved or whose pins changed, lose their wires and are routed
+# globally; the detailed route of the whole block from its guides follows
+# in a session of its own (make route-redo-b), as in the base's closing
+# step, since a route of these nets round held wires leaves violations
+# against the held wires that its router does not check (base run 028:
+# 1,122 at sign-off). Until then the database counts its unwired nets as
+# violations, so that fill does not take it.
 set touched [dict merge $touched [changed_nets $block $before]]
 route_unwire $touched
-puts "eco_b: [dict size $touched] nets to route again, [llength [unwired_nets $block]] without wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -verbose 1 {*}[route_stock_arguments]]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# every net that keeps its wires is held as fixed shapes (route_held), in
-# one pass; make route-fix-b takes up any violations left, from the report
-# named here, and fill follows on a route without violations (eco_fill.tcl)
-route_held $block $route_args $::env(REPORTS_DIR)/6_0_eco_drc.rpt [changed_cells $block $before]
-if {![design_is_routed]} {
-  error "eco_b: nets left unrouted"
-}
+set open [route_store_unwired $block]
+puts "eco_b: [dict size $touched] nets routed globally again, $open without wires left for make route-redo-b"
 
 estimate_parasitics -global_routing
 timing_summary "patched timing on global-route parasitics"
-# a fill of an earlier patch route is stale
-file delete $results/6_1_fill.odb $results/6_1_fill.sdc
+# a fill or closing route of an earlier patch is stale
+file delete $results/6_1_fill.odb $results/6_1_fill.sdc $results/6_0_route.closed
 write_db $results/6_0_route.odb
 write_sdc -no_timestamp $results/6_0_route.sdc

@@ -8,8 +8,8 @@
 # its markers to ROUTE_CHECK_REPORT in the reports folder (the format of the
 # router's own -output_drc, which make route-fix reads) and stores its count
 # as the route's violation count, which the later stages require to be 0.
-# ROUTE_CHECK_STAGE names the database (5_2_route unless set) and
-# ROUTE_CHECK_SDC its constraints (5_1_grt.sdc unless set).
+# ROUTE_STAGE names the database (5_2_route unless set) and ROUTE_SDC its
+# constraints (5_1_grt.sdc unless set).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_save.tcl]
 erase_non_stage_variables route
@@ -19,9 +19,8 @@ foreach name {ROUTE_CHECK_REPORT} {
     error "route-check: $name is not set"
   }
 }
-set stage [expr {[env_var_exists_and_non_empty ROUTE_CHECK_STAGE] ? $::env(ROUTE_CHECK_STAGE) : "5_2_route"}]
-set sdc [expr {[env_var_exists_and_non_empty ROUTE_CHECK_SDC] ? $::env(ROUTE_CHECK_SDC) : "5_1_grt.sdc"}]
-load_design $stage.odb $sdc
+set stage [route_stage]
+load_design $stage.odb [route_sdc]
 set block [ord::get_db_block]
 if {![design_is_routed]} {
   error "route-check: $stage.odb has unrouted nets"

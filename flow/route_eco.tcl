@@ -145,13 +145,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 if {$detail eq "none"} {
   # no detailed route: the count stored is that of the nets left without
   # wires, so that no later stage takes the database for a clean route
-  set open [llength [unwired_nets $block]]
-  set property [odb::dbIntProperty_find $block route_violations]
-  if {$property eq "NULL"} {
-    odb::dbIntProperty_create $block route_violations $open
-  } elseif {$open} {
-    $property setValue $open
-  }
+  set open [route_store_unwired $block]
   puts "route-eco: no detailed route, $open nets without wires left for make route-redo"
 } elseif {[dict size $touched] || [llength $unwired]} {
   set violations [route_held $block \

@@ -9,7 +9,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] route_save.tcl]
 set from $::env(ROUTE_EXTRACT)
-load_design $from.odb 5_1_grt.sdc
+load_design $from.odb [route_sdc]
 if {![design_is_routed]} {
   error "route-timing: $from.odb has unrouted nets"
 }

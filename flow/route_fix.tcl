@@ -3,11 +3,10 @@
 # violations between new wires and held ones that its router cannot move;
 # the wires of every net that they name come off and are routed again here.
 # ROUTE_FIX_REPORT names the report in the reports folder, and the pass
-# writes its own violations to the same report. ROUTE_FIX_STAGE names the
-# routed database in the results folder (5_2_route unless set; stepping B's
-# patch route is 6_0_route) and ROUTE_FIX_SDC its constraints (5_1_grt.sdc
-# unless set); the pass replaces that database and keeps the one before as
-# its .previous.odb.
+# writes its own violations to the same report. ROUTE_STAGE names the
+# routed database in the results folder (5_2_route unless set) and
+# ROUTE_SDC its constraints (5_1_grt.sdc unless set); the pass replaces
+# that database and keeps the one before as its .previous.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_save.tcl]
 erase_non_stage_variables route
@@ -15,9 +14,8 @@ erase_non_stage_variables route
 if {![env_var_exists_and_non_empty ROUTE_FIX_REPORT]} {
   error "route-fix: ROUTE_FIX_REPORT names no report"
 }
-set stage [expr {[env_var_exists_and_non_empty ROUTE_FIX_STAGE] ? $::env(ROUTE_FIX_STAGE) : "5_2_route"}]
-set sdc [expr {[env_var_exists_and_non_empty ROUTE_FIX_SDC] ? $::env(ROUTE_FIX_SDC) : "5_1_grt.sdc"}]
-load_design $stage.odb $sdc
+set stage [route_stage]
+load_design $stage.odb [route_sdc]
 set block [ord::get_db_block]
 set nets [route_report_nets $::env(REPORTS_DIR)/$::env(ROUTE_FIX_REPORT)]
 route_unwire $nets

@@ -5,12 +5,15 @@
 # sign-off); a whole route checks every wire. Every signal and clock
 # net's wire is taken off, the guides of the global and incremental global
 # routes stay, and the stock detailed route runs with its pin access. The
-# route before is kept as 5_2_route.previous.odb.
+# route before is kept as <stage>.previous.odb. The stage is the base's
+# detailed route (5_2_route) unless ROUTE_STAGE names another: stepping B's
+# patch route (6_0_route) is routed in full in the same way.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_save.tcl]
 erase_non_stage_variables route
 
-load_design 5_2_route.odb 5_1_grt.sdc
+set stage [route_stage]
+load_design $stage.odb [route_sdc]
 source_step_tcl PRE DETAIL_ROUTE
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -42,5 +45,5 @@ set arguments {}
 if {[env_var_exists_and_non_empty ROUTE_ROUNDS]} {
   lappend arguments -droute_end_iter [expr {$::env(ROUTE_ROUNDS) - 1}]
 }
-route_stock $::env(REPORTS_DIR)/5_route_redo_drc.rpt $::env(REPORTS_DIR)/drt_antennas_redo.log $arguments
-route_write $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.previous.odb
+route_stock $::env(REPORTS_DIR)/${stage}_redo_drc.rpt $::env(REPORTS_DIR)/${stage}_antennas_redo.log $arguments
+route_write $::env(RESULTS_DIR)/$stage.odb $::env(RESULTS_DIR)/$stage.previous.odb

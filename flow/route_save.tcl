@@ -46,6 +46,32 @@ proc route_store_violations {} {
   return $violations
 }
 
+# A database written after a global route of the touched nets only, with no
+# detailed route, stores the count of the nets left without wires as its
+# violations, so that no later stage takes it for a clean route; make
+# route-redo routes it in full (route-eco with ROUTE_ECO_DETAIL=none, and
+# stepping B's ECO).
+proc route_store_unwired {block} {
+  set open [llength [unwired_nets $block]]
+  set property [odb::dbIntProperty_find $block route_violations]
+  if {$property eq "NULL"} {
+    odb::dbIntProperty_create $block route_violations $open
+  } elseif {$open} {
+    $property setValue $open
+  }
+  return $open
+}
+
+# The stage and the SDC that the route stages load: the base's detailed
+# route unless ROUTE_STAGE and ROUTE_SDC name others (stepping B's patch
+# route is 6_0_route with 6_0_route.sdc)
+proc route_stage {} {
+  return [expr {[env_var_exists_and_non_empty ROUTE_STAGE] ? $::env(ROUTE_STAGE) : "5_2_route"}]
+}
+proc route_sdc {} {
+  return [expr {[env_var_exists_and_non_empty ROUTE_SDC] ? $::env(ROUTE_SDC) : "5_1_grt.sdc"}]
+}
+
 # Write beside the saved database and swap at the end, so that a session that
 # ends during the write leaves the last whole database in place. The one
 # replaced is kept under the name given.

@@ -15,14 +15,16 @@
 # dont-touch keep their flavour.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] route_save.tcl]
-load_design 5_2_route.odb 5_1_grt.sdc
+# the base's detailed route, or the stage that ROUTE_STAGE names
+set stage [route_stage]
+load_design $stage.odb [route_sdc]
 set block [ord::get_db_block]
 set db [ord::get_db]
 if {![design_is_routed]} {
-  error "route-vt: 5_2_route.odb has unrouted nets"
+  error "route-vt: $stage.odb has unrouted nets"
 }
 set_propagated_clock [all_clocks]
-set spef $::env(RESULTS_DIR)/5_2_route.spef
+set spef $::env(RESULTS_DIR)/$stage.spef
 if {![file exists $spef]} {
   error "route-vt: no $spef"
 }
@@ -247,6 +249,6 @@ report_tns
 report_tns -min
 # The wires are those that the router left, so its count stands. The route
 # before the first swap stays as it was.
-set first $::env(RESULTS_DIR)/5_2_route.pre_vt.odb
-route_write $::env(RESULTS_DIR)/5_2_route.odb \
-  [expr {[file exists $first] ? "$::env(RESULTS_DIR)/5_2_route.previous.odb" : $first}]
+set first $::env(RESULTS_DIR)/$stage.pre_vt.odb
+route_write $::env(RESULTS_DIR)/$stage.odb \
+  [expr {[file exists $first] ? "$::env(RESULTS_DIR)/$stage.previous.odb" : $first}]
