@@ -37,7 +37,7 @@ ROUTE_TABLE = $(FLOW_WORK)/reports/route_rounds.txt
 
 define detail_route
 	@status=0; stem=$(2); \
-	ROUTE_FROM=$(1) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_continue.tcl RUN_LOG_NAME_STEM=$$stem || status=1; \
+	ROUTE_FROM=$(1) $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(3) run RUN_SCRIPT=$(CURDIR)/flow/route_continue.tcl RUN_LOG_NAME_STEM=$$stem || status=1; \
 	python3 flow/route_rounds.py $(FLOW_WORK)/logs/$$stem.log $(ROUTE_TABLE) || status=1; \
 	exit $$status
 endef
@@ -64,8 +64,15 @@ $(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
+# The chain's first detailed route serves only the extraction that the
+# closing step's swap and repair read, since the whole route from the
+# guides after the repair takes every wire off. It stops after
+# CLOSE_FIRST_ROUNDS rounds with its violations left (1: round 0, 32 min of
+# run 030's 1 h 54 min to zero in nine rounds); empty routes to the end.
+# make detail-route always routes to the end.
+CLOSE_FIRST_ROUNDS ?= 1
 $(FLOW_RESULTS)/5_2_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb
-	$(call detail_route,5_1_grt,5_2_route)
+	$(call detail_route,5_1_grt,5_2_route,$(if $(CLOSE_FIRST_ROUNDS),ROUTE_ROUNDS=$(CLOSE_FIRST_ROUNDS)))
 
 # closing on the detailed route: setup by threshold-voltage swap, which
 # changes no wire, for at most ROUTE_VT_MINUTES; then slew, setup and hold
@@ -88,7 +95,7 @@ ROUTE_SETUP_MARGIN ?= 10
 ROUTE_SLEW_MARGIN ?= 15
 
 $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
-	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
+	$(if $(CLOSE_FIRST_ROUNDS),,$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb))
 	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS=setup
 	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='design setup hold' ROUTE_ECO_DETAIL=none \
 		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) SLEW_MARGIN=$(ROUTE_SLEW_MARGIN)
