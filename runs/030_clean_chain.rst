@@ -140,5 +140,14 @@ route and sign-off (about 3 h). Neither fits a session of 8 h beside the
 landing of its results, and the databases do not outlive the machine. The
 two whole detailed routes take almost half of it; the experiment above
 shows that the global route's repair cannot take the place of the second.
-Not tried: a shorter detailed route (the router's rounds 1 and 2 take
-over an hour each time), and the global route's hold repair.
+Decision (415334d): the chain's first detailed route stops after its
+first round (``CLOSE_FIRST_ROUNDS``, 1), since it serves only the
+extraction that the swap and the repair read and the whole route after
+the repair takes every wire off; that saves rounds 1 to 8 (73 min here)
+and brings the chain to about 7 h on this machine. On ``gcd`` the chain
+from the global route ran with it (round 0 left 17 violations; setup on
+its extraction -239.75 ps against -239.04 ps on the finished route); on
+the block the swap's and the repair's reading of a route after round 0
+against a finished one has not been measured. Not tried: the global
+route's hold repair (about 35 min), which the repair on the route would
+then have to take up.
