@@ -195,8 +195,12 @@ sign-off run that closes their class.
        whole block again from its guides after its repair (``make
        route-redo``): in run 029 it ended at 0 after eight rounds in 1 h
        34 min at 14 threads (peak 43.2 GB), and sign-off's routing, DRC
-       and LVS passed on it.
-     - Runs 010, 017, 019, 021 (record 023), 028, 029; ``make grid-tracks``
+       and LVS passed on it. Run 030 routed the same global route to zero
+       on a third machine with the same count in every round, in 1 h 54
+       min; with two whole routes the chain to the base's sign-off takes
+       about 8 h 20 min there, so the chain's first route now stops after
+       one round (415334d), which is not yet measured on the block.
+     - Runs 010, 017, 019, 021 (record 023), 028, 029, 030; ``make grid-tracks``
    * - C-2
      - The band's logic crowds at the centre while its corners are empty.
      - At a placement density of 0.60 the placer packed the band's logic
