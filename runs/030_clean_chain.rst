@@ -92,11 +92,12 @@ Whole route (``make route-redo``, 14 threads)
 ---------------------------------------------
 
 Started at 05:47 UTC: 88,555 wires taken off, and every net of two or
-more pins had a guide. It was still running when this record was written
-(in run 029 the same step took 1 h 34 min and 43.2 GB on another machine;
-on this one the first detailed route took 1 h 54 min). The last swap,
-fill, final report, GDS, the sign-off and stepping B follow in the same
-``make signoff``.
+more pins had a guide. The run was stopped by hand at 05:54 UTC in the
+router's track assignment, before its first round, so that CI could run
+on the last commits with the machine's memory (the whole route holds up
+to 43 GB): with about 1 h 50 min for this route, the last swap, GDS and 40
+min of sign-off, the run could not have reached the sign-off's verdict in
+the time left. Run 030 has no closing route, final database or sign-off.
 
 Experiment: the whole setup repair at global route
 --------------------------------------------------
