@@ -401,7 +401,10 @@ package sf_ref_model_pkg;
       return 0;
     endfunction
 
+    // the way that ERR_LOG names: the lowest uncorrectable way, else the lowest corrected way
     function int error_way(int set);
+      for (int w = 0; w < WAYS; w++)
+        if (way_error[set][w] == DOUBLE_ERROR) return w;
       for (int w = 0; w < WAYS; w++)
         if (way_error[set][w] != NO_ERROR) return w;
       return -1;

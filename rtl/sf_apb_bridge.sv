@@ -26,6 +26,7 @@ module sf_apb_bridge (
 
   logic reset;
   logic core_reset;
+  logic core_reset_held;
   logic ack_sync;
   logic transfer;
   logic issue;
@@ -49,6 +50,15 @@ module sf_apb_bridge (
     .reset(core_reset)
   );
 
+  // The bridge's decisions take the core reset from pclk edges only, on
+  // assertion too: core_reset asserts at once with rst_n, and every response
+  // flop must see one value of it.
+  sf_sync u_core_reset_hold (
+    .clk(pclk),
+    .data_in(core_reset),
+    .data_out(core_reset_held)
+  );
+
   sf_sync u_ack_sync (
     .clk(pclk),
     .data_in(access_ack),
@@ -57,14 +67,14 @@ module sf_apb_bridge (
 
   // access outcome
   assign transfer = apb_psel & apb_penable & !apb_pready;
-  assign refuse = transfer & !access_req & core_reset;
-  assign abandon = access_req & core_reset;
-  assign finish = access_req & ack_sync & !core_reset;
+  assign refuse = transfer & !access_req & core_reset_held;
+  assign abandon = access_req & core_reset_held;
+  assign finish = access_req & ack_sync & !core_reset_held;
 
   // a request is raised only once the previous acknowledge has fallen; this
   // also covers a handshake cut short by presetn, whose acknowledge can still
   // be up in the core domain
-  assign issue = transfer & !access_req & !ack_sync & !core_reset;
+  assign issue = transfer & !access_req & !ack_sync & !core_reset_held;
 
   // request
   always_ff @(posedge pclk) begin

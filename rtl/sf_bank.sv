@@ -318,7 +318,10 @@ module sf_bank
   assign hit_pick = first_way(way_match);
   assign free_pick = first_way(way_free);
   assign victim_pick = (|way_unused) ? first_way(way_unused) : first_way(way_live);
-  assign error_pick = first_way(checked_corrected | checked_uncorrectable);
+  // The reported way is the lowest uncorrectable one when the row has one,
+  // else the lowest corrected one, so that the way and the uncorrectable flag
+  // of the error log describe one error.
+  assign error_pick = (|checked_uncorrectable) ? first_way(checked_uncorrectable) : first_way(checked_corrected);
 
   logic [1:0] hit_state;
   logic [CLUSTERS-1:0] hit_presence;
