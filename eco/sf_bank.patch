@@ -1,6 +1,15 @@
 --- a/rtl/sf_bank.sv
 +++ b/rtl/sf_bank.sv
-@@ -110,6 +110,9 @@
+@@ -39,6 +39,8 @@
+   input  logic [1:0]          update_state,
+   input  logic [CLUSTERS-1:0] update_presence,
+   input  logic                update_touch,
++  // the lookup of the last cycle's result parked (stepping B)
++  input  logic                lookup_parked,
+ 
+   // error injection
+   input  logic                inject_armed,
+@@ -110,6 +112,9 @@
    logic [WAYS-1:0][WORD_BITS-1:0] merged_word;
    logic [ROW_BITS-1:0] merged_row;
  
@@ -10,7 +19,7 @@
    // control
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -120,6 +123,7 @@
+@@ -120,6 +125,7 @@
        raw_valid <= 1'b0;
        checked_valid <= 1'b0;
        result_valid <= 1'b0;
@@ -18,7 +27,7 @@
        write_next <= 1'b0;
      end else begin
        macro_enable <= grant_valid | init_valid | write_next;
-@@ -129,10 +133,16 @@
+@@ -129,10 +135,18 @@
        raw_valid <= capture_valid;
        checked_valid <= raw_valid;
        result_valid <= checked_valid;
@@ -31,12 +40,14 @@
 +  // scrub on read
 +  // A lookup that corrected an error writes its row back in its own write
 +  // slot even when it has no update, so the corrected ways reach the macro.
-+  assign row_write = update_valid | held_corrected;
++  // A lookup that parks writes nothing: its completing pass reads the error
++  // again, reports, counts and logs it, and scrubs the row then.
++  assign row_write = update_valid | (held_corrected & ~lookup_parked);
 +
    // arbiter rules seen from the bank
    // The checks start with the first reset; before it the state is whatever
    // the simulator starts with.
-@@ -213,7 +223,7 @@
+@@ -213,7 +227,7 @@
  
    sf_clock_gate merged_gate (
      .clk(clk),
@@ -45,7 +56,7 @@
      .test_enable(scan_en),
      .gated_clk(merged_clk)
    );
-@@ -373,6 +383,7 @@
+@@ -376,6 +390,7 @@
    end
  
    // cycle 7: merge, nru rule and encoding
@@ -53,7 +64,7 @@
    logic [WAYS-1:0] held_nru;
    logic [WAYS-1:0] held_settled;
    logic [WAYS-1:0] others_settled;
-@@ -382,11 +393,19 @@
+@@ -385,11 +400,19 @@
    logic [WAYS-1:0][DATA_BITS-1:0] new_data;
    logic [WAYS-1:0][WORD_BITS-1:0] encoded_word;
  
@@ -74,7 +85,7 @@
      assign others_settled[w] = &(held_settled | (WAYS'(1) << w));
      assign update_select[w] = (update_way == 3'(w));
    end
-@@ -407,7 +426,7 @@
+@@ -410,7 +433,7 @@
    // error stays visible and is never turned into good data.
    always_ff @(posedge merged_clk) begin
      for (int w = 0; w < WAYS; w++) begin
