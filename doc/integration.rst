@@ -183,10 +183,11 @@ relate them. ``clk`` enters on the north edge over the centre column and
 ``clk`` cycles (``pclk`` at most about 300 MHz), because the bridge handles
 a ``presetn`` that cuts an access short safely only then. Both clocks must
 run whenever their reset is asserted, because every flop behind the reset
-synchronizers has a synchronous reset. The block's insertion delay from
-``clk`` to its registers is given in its Liberty view and by the first full
-sign-off run, and the chip's tree must balance the registers opposite the
-ports against it.
+synchronizers has a synchronous reset. Either clock may stop while its reset
+is released, and an APB access then completes once both clocks run. The
+block's insertion delay from ``clk`` to its registers is given in its
+Liberty view and by the first full sign-off run, and the chip's tree must
+balance the registers opposite the ports against it.
 
 Both resets are active low. Each is asserted asynchronously and released
 through a two-flop synchronizer on its own clock. The valid, ready and

@@ -119,9 +119,9 @@ Lookup result
      - The line was found in the victim buffer. Zero when not tracked.
    * - 17:13
      - ``location``
-     - Way (bits 15:13, bits 17:16 zero) when found in the set, victim-buffer
-       entry index (bits 16:13, bit 17 zero) when found in the victim buffer.
-       Zero when not tracked.
+     - Way (bits 15:13, bits 17:16 zero) when found in the set, or the
+       victim-buffer entry index in bits 17:13, whose top bit is zero with
+       16 entries, when found in the victim buffer. Zero when not tracked.
    * - 19:18
      - ``state``
      - State before the update: 0 Invalid, 1 Shared, 2 Unique.
@@ -188,12 +188,18 @@ sent only against a credit held by its sender, and is always taken.
      - The slice returns one ack credit in each cycle in which this is high.
 
 The mesh stop has four snoop buffers, so the slice holds four snoop credits
-after ``rst_n``. The slice has a four-entry ack buffer, so the mesh stop holds
-four ack credits after ``rst_n``. No credit is returned at a reset edge. The
-slice returns an ack credit when it removes the acknowledgment from its ack
-buffer, at most one per cycle. The slice never holds more than four snoop
-credits. A credit returned beyond that is an error of the mesh stop and is
-ignored.
+after ``rst_n``. The slice never holds more than four snoop credits. A credit
+returned beyond that is an error of the mesh stop and is ignored. A
+back-invalidation that waits for a credit leaves two cycles after the
+``snp_req_crd`` pulse that returns it.
+
+The slice has a four-entry ack buffer, so the mesh stop holds four ack
+credits after ``rst_n``. The slice returns an ack credit when it removes the
+acknowledgment from its ack buffer, at most one per cycle. An acknowledgment
+delivered in cycle N to an empty ack buffer is applied in cycle N+1, where it
+meets the lookup that is then in its cycle 6 (section `Ordering and
+latency`_), and its credit is returned in cycle N+2. No credit of either kind
+is returned at a reset edge.
 
 Back-invalidation
 ~~~~~~~~~~~~~~~~~
@@ -212,7 +218,8 @@ Back-invalidation
      - Target clusters, bit N for cluster N. Never zero.
    * - 66:62
      - ``tag``
-     - Drain tag, the victim-buffer entry index (bit 66 zero).
+     - Drain tag, the victim-buffer entry index in bits 66:62, whose top
+       bit is zero with 16 entries.
    * - 69:67
      - ``generation``
      - The entry's generation: the count, modulo 8, of drains started on
@@ -359,10 +366,13 @@ Each way has a not-recently-used bit, set when a lookup allocates the way,
 hits it with READ_SHARED or READ_UNIQUE, or swaps a line back into it. When
 setting it would leave every valid, correctable way of the set with the bit
 set, the bits of the other ways are cleared instead. Ways with an
-uncorrectable error are left out of this rule. A lookup that changes nothing in its
-set (a QUERY, a READ_SHARED that finds the requester already present and the
-way's NRU bit set, or any lookup that misses without allocating) does not
-write the set.
+uncorrectable error are left out of this rule. A lookup that changes nothing
+in its set does not write the set. Such lookups include a QUERY, any lookup
+that misses without allocating, a READ_UNIQUE by the only holder of a Unique
+line whose NRU bit is set, and a READ_SHARED that finds the requester
+already present in a Shared line whose NRU bit is set. A hit of these last
+two kinds writes nothing even when every valid, correctable way has its bit
+set.
 
 Corrected errors
 ~~~~~~~~~~~~~~~~
@@ -404,9 +414,9 @@ between the set and the buffer because of a scrub.
 Victim buffer
 ~~~~~~~~~~~~~
 
-The victim buffer has 16 entries, numbered 0 to 15. An entry is free, a
-victim or draining. Entries keep an age order, set when the entry becomes a
-victim. An entry moves into the buffer only as a victim.
+The victim buffer has ``VICTIM_DEPTH`` entries (16), numbered from 0. An
+entry is free, a victim or draining. Entries keep an age order, set when the
+entry becomes a victim. An entry moves into the buffer only as a victim.
 
 The drain engine starts a drain on the oldest eligible victim when either
 
@@ -414,6 +424,8 @@ The drain engine starts a drain on the oldest eligible victim when either
   ``WATERMARK.level``, or
 - fewer entries are draining, or free and not yet given to a parked
   lookup, than lookups are parked for space.
+
+A lookup counts as parked for space until it gets its reservation.
 
 A victim is eligible once every result that was queued at the port when the
 entry became a victim has left the slice, so that no back-invalidation
@@ -435,7 +447,8 @@ Ordering and latency
 
 A lookup accepted in cycle 0 that finds its bank free and no older lookup to
 its set gives its result in cycle 7, the earliest cycle in which
-``lk_rsp_valid`` can be high for it.
+``lk_rsp_valid`` can be high for it. A lookup that waits for an older lookup
+to its set meets a bank conflict. It is granted after that lookup's cycle 8.
 
 .. list-table::
    :header-rows: 1
@@ -510,18 +523,20 @@ zero. Every register is in the core domain and keeps its value through a
    * - 0x004
      - ``WATERMARK``
      - RW
-     - 0x0000_0012
-     - Bits 4:0 ``level``, the drain watermark (default 12, three quarters of
-       16). Other bits read zero and are ignored on write. A level of 0
-       keeps the drain engine working on every victim.
+     - 0x0000_000C
+     - Bits 4:0 ``level``, the drain watermark. Its reset value is three
+       quarters of ``VICTIM_DEPTH`` (12). Other bits read zero and are
+       ignored on write. A level of 0 keeps the drain engine working on
+       every victim.
    * - 0x008
      - ``STATUS``
      - RO
      - 0
      - Bit 0 ``init_done``, bit 1 ``ack_error`` (sticky, cleared by writing
        ``ACK_LOG``), bits 6:2 free entries, bits 11:7 victim entries, bits
-       16:12 draining entries, bits 21:17 lookups parked for space, bits 24:22
-       snoop credits held, bits 31:25 zero.
+       16:12 draining entries, bits 21:17 lookups parked for space and not
+       yet given a reservation, bits 24:22 snoop credits held, bits 31:25
+       zero.
    * - 0x00C
      - ``ERR_INJECT``
      - RW

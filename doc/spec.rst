@@ -885,6 +885,22 @@ holdings of its own cluster models. Its runs are these.
        each in a set of its own. The run takes the stepping from ``ID`` and
        expects a scrub only in stepping B.
 
+The throughput target holds for the traffic of the workload run. The home
+node offers lookups back to back and takes every result at once. The
+clusters first read new lines until they hold 5,824 lines (13 times a
+cluster's capacity of 448 lines). The mixed traffic then draws its opcodes
+with weights of 56 READ_SHARED, 12 READ_UNIQUE, 24 EVICT, 4 INVALIDATE and 4
+QUERY. A read asks for a line that another cluster holds in 30% of cases and
+for a new line otherwise, and a cluster that already holds 448 lines sends
+an EVICT of one of them instead of a read. At least half of the queries are
+for new lines. The share of allocations that evict is not set directly and
+follows from this traffic. The mesh stop delivers each back-invalidation 2
+to 6 cycles after it leaves, one a cycle, and returns its snoop credit in
+the next cycle. Each cluster answers 20 to 60 cycles after delivery, and an
+ack credit is back at the mesh stop in the cycle in which the slice returns
+it. The figure is taken over 6,000 cycles, after the mixed traffic has run
+for at least 2,000 cycles and 150 back-invalidations.
+
 The testbench of stepping B, which its patch makes from this one, extends
 the scrub run with the cases below. Each is also run on stepping A, where no
 scrub may be written. A write is seen at the ports by a probe: a lookup of
@@ -964,10 +980,12 @@ flat-timing script across a hierarchy is needed.
      - Within 3% per rail, 1.8 mW per macro
      - ``signoff`` checks power and ir
    * - Lookup latency
-     - At most 8 cycles without a bank conflict
+     - At most 8 cycles without a bank conflict. A lookup that waits for an
+       older lookup to its set meets a bank conflict.
      - Goal on ``bench_lookup_latency_cycles`` from ``+test=latency``
    * - Throughput
-     - At least 0.75 lookups a cycle, hashed addresses
+     - At least 0.75 lookups a cycle on the sustained workload of
+       ``+test=workload`` (section "Verification")
      - Goal on ``bench_lookups_per_kcycle`` (at least 750) from
        ``+test=workload``
 
