@@ -196,15 +196,19 @@ synchronized core reset, so they fall as soon as ``rst_n`` asserts, without
 waiting for a clock edge.
 
 At power-on both resets are asserted with both clocks running. Each is held
-for at least two cycles of its own clock, and ``rst_n`` for at least two
+for at least two cycles of its own clock, and ``rst_n`` for at least four
 ``pclk`` cycles as well. They may be released in either order. After
 ``rst_n`` is released the block initializes its array for 256 cycles and
 then raises ``lk_req_ready``. No result, back-invalidation or ack credit
-leaves before then. An APB access may start in the first ``pclk`` cycle
-after ``presetn`` is released. It is answered with ``apb_pslverr`` while the
-core domain is in reset, and one that starts within four ``pclk`` cycles
-after ``rst_n`` is released may still be. Accesses during the array
-initialization complete normally.
+leaves before then.
+
+An APB access may start in the first ``pclk`` cycle after ``presetn`` is
+released. From the third ``pclk`` edge after ``rst_n`` asserts (the fourth
+when ``rst_n`` falls close to the first edge), the bridge answers every
+access with ``apb_pslverr`` and zero read data. An access that it finishes
+before then completes normally with its data, and one that starts within
+six ``pclk`` cycles after ``rst_n`` is released may still be answered with
+``apb_pslverr``. Accesses during the array initialization complete normally.
 
 ``presetn`` may be asserted at any time and affects only the APB bridge. An
 access that it cuts short gets no response, and its write still takes

@@ -401,9 +401,9 @@ depends on the stepping, which the ``ID`` register gives.
    * - Parks
      - Nothing is written. The lookup reports ``corrected`` when it
        completes.
-     - The row is written back when the lookup parks. When it completes it
-       finds no error, so it reports no ``corrected``, is not counted in
-       ``ECC_CORRECTED`` and is not logged in ``ERR_LOG``.
+     - Nothing is written when the lookup parks. It reports ``corrected``
+       when it completes, as in stepping A, and its row is then written with
+       its update or scrubbed.
 
 A lookup that finds no single-bit error in its set never scrubs it. A scrub
 writes back a way with an uncorrectable error as it was read, as every row
@@ -553,7 +553,9 @@ zero. Every register is in the core domain and keeps its value through a
      - 0
      - First ECC error since the log was last cleared. Bit 0 ``valid``, bit 1
        ``uncorrectable``, bits 11:2 set index, bits 14:12 way. Other bits
-       zero. Any write clears it.
+       zero. Any write clears it. When a lookup finds several errors, the
+       lowest uncorrectable way is logged if there is one, else the lowest
+       corrected way.
    * - 0x014
      - ``ACK_LOG``
      - RW
@@ -630,8 +632,7 @@ register and counter, and ``lk_req_ready`` stays low until the array is
 initialized. After ``rst_n`` is released the slice writes an encoded Invalid
 entry into every row of the four banks, which takes 256 cycles, and then
 raises ``lk_req_ready``. No result or back-invalidation leaves, and no ack
-credit is returned, while the core is in reset or initializing. An APB
-access during a core reset completes with ``apb_pslverr``.
+credit is returned, while the core is in reset or initializing.
 
 ``rst_n`` also resets the far ends of the lookup channel and of both snoop
 channels, so no message of those channels crosses the reset. It may be
@@ -647,11 +648,19 @@ first pclk cycle after ``presetn`` is released.
 
 Each reset must be held for at least two cycles of its own clock, with the
 clocks running, because the flops behind the synchronizers reset
-synchronously. ``rst_n`` must also be held for two ``pclk`` cycles, so that
-the bridge sees it. APB accesses during the array initialization complete
-normally. The bridge learns of the core reset through its own
-synchronizer, so an access that starts within four ``pclk`` cycles after
-``rst_n`` is released may still complete with ``apb_pslverr``.
+synchronously. ``rst_n`` must also be held for at least four ``pclk``
+cycles, so that a request that the bridge raises before it acts on the reset
+reaches the core domain while the core is still in reset.
+
+The bridge takes the core reset through synchronizers on ``pclk`` and acts on
+it from the third ``pclk`` edge after ``rst_n`` asserts, or the fourth when
+``rst_n`` falls close to the first edge. An access in progress when
+``rst_n`` asserts completes normally with its data if the bridge finishes it
+before that edge. Otherwise it completes with ``apb_pslverr`` and no effect,
+and a read returns zero, as does every access that starts while the bridge
+acts on the reset. An access that starts within six ``pclk`` cycles after
+``rst_n`` is released may still complete with ``apb_pslverr``. APB accesses
+during the array initialization complete normally.
 
 System rules
 ------------

@@ -144,7 +144,8 @@ active high. Buses of eight carry way N in bit N, or in bits
      - out
      - 3
      - 6
-     - Lowest-numbered way with an error, for the error log.
+     - Lowest-numbered way with an uncorrectable error if there is one,
+       else lowest-numbered way with a corrected error, for the error log.
    * - ``update_valid``
      - in
      - 1

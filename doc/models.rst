@@ -244,10 +244,11 @@ These decisions were made in writing the pipeline model:
 - The same-set hold ends with cycle 8, so a lookup of the set can be
   granted in the older lookup's cycle 9 and reads after its write. The model
   confirms that this read sees the write.
-- In stepping B a lookup that parks still writes its corrected row in cycle
-  9, because the bank's write decision does not see the park. The model
-  confirms that the write-next-cycle bit keeps the re-granted lookup off the
-  bank in that cycle. The specification now states this.
+- In stepping B the model lets a lookup that parks with a corrected error
+  write its row in cycle 9, and confirms that the write-next-cycle bit keeps
+  the re-granted lookup off the bank in that cycle. The design writes no
+  scrub at a park, which is the model's case of a park without a corrected
+  error.
 - The home node sends at most one READ of a line at a time, and sends an
   EVICT only for a line that the cluster holds and has no READ open. The
   cluster takes its copy when the READ result leaves the port, which is the

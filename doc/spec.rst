@@ -355,9 +355,12 @@ the merged row.
 
 In stepping A a corrected error stays in the array until the row is next
 written for an update. The first error since the log was cleared is kept in
-``ERR_LOG``. ``ERR_INJECT`` flips its chosen bits in the macro input register
-in cycle 8 of the next row write. The victim buffer and the queues are flops
-and carry no ECC.
+``ERR_LOG``. Each bank reports one error way with its result, the lowest
+uncorrectable way if there is one and otherwise the lowest corrected way, so
+that the logged way and the log's uncorrectable bit describe the same error.
+``ERR_INJECT`` flips its chosen bits in the macro input register in cycle 8
+of the next row write. The victim buffer and the queues are flops and carry
+no ECC.
 
 Registers
 ---------
@@ -371,11 +374,21 @@ cross through a two-flop synchronizer, and the core returns its read data
 and error flag in registers that stay stable while its acknowledgment is up.
 A new request is raised only after the previous acknowledgment has fallen.
 
-The bridge keeps its own copy of the core reset, which asserts with
-``rst_n`` and is released in the pclk domain. While it is asserted, a new
-access completes with ``apb_pslverr`` and an access in progress is answered
-the same way. The core side ignores a request that is already up when its
-reset ends, so an access refused during reset never takes effect later.
+The bridge keeps its own copy of the core reset. A reset synchronizer on
+``pclk`` (``u_core_reset_sync``) asserts with ``rst_n`` and releases two
+``pclk`` edges after it, and a two-flop synchronizer behind it
+(``u_core_reset_hold``) gives the copy. Every decision of the bridge
+(refuse, abandon, finish, issue) is taken from that copy, so the response
+registers and the request, which reset only with ``presetn``, see one value
+of it at each ``pclk`` edge, on assertion too. The copy asserts at the
+second ``pclk`` edge after ``rst_n`` falls, or the third when ``rst_n``
+falls close to the first, and releases at the fourth or fifth edge after
+``rst_n`` rises. While it is asserted, a new access completes with
+``apb_pslverr`` and an access in progress is answered the same way. Before
+it asserts, an access can still finish normally, with data from the core's
+response registers, which have no reset, or a request can still be raised.
+The core side ignores a request that is already up when its reset ends, so
+an access refused during reset never takes effect later.
 
 A ``presetn`` reset during an access drops the request. If the request had
 already reached the core domain, the core still performs the access and
@@ -416,10 +429,12 @@ its domain and released on that domain's clock. Behind the synchronizers
 every flop has a synchronous reset, because the kit's scan flop has no
 asynchronous one. The clock must therefore run while the reset is asserted.
 Each reset must be held for at least two cycles of its own clock, and
-``rst_n`` for at least two ``pclk`` cycles as well, so that the bridge's copy
-of it is seen. The valid, ready and credit outputs of the lookup and snoop
-channels are gated with the synchronized reset, so they drop as soon as
-``rst_n`` asserts, ahead of the next clock edge.
+``rst_n`` for at least four ``pclk`` cycles as well. A request that the
+bridge raises before its copy of the core reset asserts then reaches the
+core domain while the core is still in reset, and is never performed. The
+valid, ready and credit outputs of the lookup and snoop channels are gated
+with the synchronized reset, so they drop as soon as ``rst_n`` asserts,
+ahead of the next clock edge.
 
 ``rst_n`` alone clears every lookup, victim entry, credit count, register
 and counter, then initializes the array as described above. No result,
@@ -439,7 +454,8 @@ The crossings of the design are:
 - the address, write data, read data and error flag, qualified by those
   synchronized handshake signals,
 - each reset into its reset synchronizer, and ``rst_n`` into the bridge's
-  copy of the core reset.
+  reset synchronizer for the core reset, whose output crosses once more
+  through ``sf_sync`` into the bridge's copy.
 
 Credits
 -------
@@ -750,13 +766,17 @@ Stepping B
 
 Stepping B adds scrub-on-read. A lookup that corrects a single-bit error in
 its set, and would not otherwise write it, writes the corrected row back in
-its own write slot in cycle 9. The ``ID`` register's stepping byte is 0x0B.
-Nothing else changes. Both steppings are given side by side in *Interface
-of sf_slice*, section "Corrected errors".
+its own write slot in cycle 9, unless it parks. The ``ID`` register's
+stepping byte is 0x0B. Nothing else changes. Both steppings are given side
+by side in *Interface of sf_slice*, section "Corrected errors".
 
 In each bank a flop carries the lookup's corrected flag from cycle 6 into
-cycle 7, where the write decision becomes "update or corrected error". The
-write-next-cycle bit, the enables of the merge and macro input registers
+cycle 7, where the write decision becomes "update, or corrected error of a
+lookup that did not park". The park comes from the centre's registered park
+flag of cycle 6 (``count_park``), which the event counters already use and
+which is wired to every bank. Only one lookup resolves in a cycle, so the
+flag in cycle 7 belongs to the lookup whose corrected flag the bank holds.
+The write-next-cycle bit, the enables of the merge and macro input registers
 and the macro write follow that decision, so a scrub takes the same path
 through cycles 7 to 9 as an update. All of this is in the bank's write
 control beside the macros.
@@ -789,20 +809,19 @@ write-next-cycle bit, and the intake needs none, because every lookup holds
 its set to the end of cycle 8. The scrub is a row write, so it takes an armed
 ``ERR_INJECT``.
 
-A lookup that parks also writes its corrected row in cycle 9, because the
-bank's write decision does not see the park. The write-next-cycle bit keeps
-the re-granted lookup from reading its bank in that cycle, and the row
-written is the one that the lookup read, since no other lookup of the set
-can resolve while it is parked. When the lookup completes it finds the row
-clean, so its result does not report the error, and the error is neither
-counted in ``ECC_CORRECTED`` nor logged in ``ERR_LOG``.
+A lookup that parks writes no scrub, whether it parks on a draining entry
+or for space. Its completing pass reads the row again and finds the same
+error, since no other lookup of the set can resolve while it is parked. That
+pass reports ``corrected``, is counted in ``ECC_CORRECTED``, is logged in
+``ERR_LOG``, as in stepping A, and writes the row with its update or as a
+scrub.
 
-The change adds, in each bank, the flop, an OR gate in the write decision
-and a gate on each of the eight ``held_uncorrectable`` outputs, and changes
-one tie in the ``ID`` register. The limit is 300 cells added or moved.
-Macros, power grid and clock tree stay frozen, and new flops join existing
-clock leaves and scan chains, on the spare groups that the base layout
-holds for them (below).
+The change adds, in each bank, the flop, the park input, the gates of the
+new write decision and a gate on each of the eight ``held_uncorrectable``
+outputs, and changes one tie in the ``ID`` register. The limit is 300 cells
+added or moved. Macros, power grid and clock tree stay frozen, and new flops
+join existing clock leaves and scan chains, on the spare groups that the
+base layout holds for them (below).
 
 Stepping B is built by a script on the base database. Its RTL, testbench and
 reference-model changes are kept as patches in ``eco/``, which ``make
@@ -916,7 +935,9 @@ the mutants of stepping B.
 - A scrub followed in consecutive cycles by an update and a query of the
   same set, and a scrub beside an update of another set of the same bank.
 - An EVICT that updates a victim entry in place while its set is scrubbed.
-- A lookup that parks on a draining line and scrubs at the park.
+- A lookup with a corrected error in its set that parks on a draining
+  line, and one that parks for space, each reported, counted and logged
+  when it completes and its row scrubbed once.
 - A scrub that takes an armed ``ERR_INJECT``.
 - Random traffic confined to one bank, with corrected errors in three of
   its sets.
