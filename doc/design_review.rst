@@ -6,8 +6,8 @@ work and the specification alone. Each finding is a concrete case worked
 through the design until it failed. The specification was then corrected,
 and each finding names the testbench run, flow run or model that covers it.
 Findings DR-1 to DR-11 come from the first review and R2-1 to R2-5 from a
-second one. Later work that changes the architecture is reviewed the same
-way and added here.
+second one. Finding RTL-1 comes from a reading of the frozen RTL. Later work
+that changes the architecture is reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +153,26 @@ way and added here.
        the slice and no snoop message is in flight. The drain tag's
        generation and check bits drop stale acknowledgments.
      - ``+test=reset_core``
+   * - RTL-1
+     - Serious
+     - An APB read has its request up and the core's acknowledgment
+       synchronized (``access_req`` 1, ``ack_sync`` 1), and ``rst_n`` falls
+       a few tens of picoseconds before the ``pclk`` edge that registers the
+       response. The bridge's core reset, set at once by ``rst_n``, fed
+       ``refuse``, ``abandon``, ``finish`` and ``issue`` combinationally, so
+       it changed inside the setup window of ``apb_pready``,
+       ``apb_pslverr``, the 32 ``apb_prdata`` flops and ``access_req``,
+       which reset only with ``presetn``. The master could take
+       ``apb_pslverr`` 0 with some bits of the read data cleared, or a
+       metastable response.
+     - Every decision of the bridge takes the core reset through a two-flop
+       ``pclk`` synchronizer (``u_core_reset_hold``) behind the reset
+       synchronizer, so every response flop sees one value of it at each
+       ``pclk`` edge. ``rst_n`` is held for four ``pclk`` cycles, and an
+       access may get ``apb_pslverr`` up to six ``pclk`` cycles after its
+       release.
+     - Reading of the RTL only. No simulation or formal check shows the old
+       fault, since a two-valued simulation cannot show a setup violation.
 
 Closure review
 --------------
