@@ -823,13 +823,18 @@ added or moved. Macros, power grid and clock tree stay frozen, and new flops
 join existing clock leaves and scan chains, on the spare groups that the
 base layout holds for them (below).
 
-Stepping B is built by a script on the base database. Its RTL, testbench and
-reference-model changes are kept as patches in ``eco/``, which ``make
-stepping-b-rtl`` applies to a copy of the frozen sources in
-``build/stepping_b``, and ``eco/design_b.json`` names the patched copy. It is
-signed off by ``signoff/sf_slice_b.toml`` with the same limits, a frozen
-table against the base's final database (ports, pins, outline and clock tree,
-the new flops excepted) and a goal of at most 300 cells added or moved.
+Stepping B is built by a script on the base database. Its RTL and testbench
+changes are kept as patches in ``eco/``, which ``make stepping-b-rtl``
+applies to a copy of the frozen sources in ``build/stepping_b``, and
+``eco/design_b.json`` names the patched copy. The script places new cells
+only, leaves every base cell in its place and size (a base cell left driving
+nothing stays), and keeps the base's clock wires as fixed wires while it
+routes the signal nets again. It is signed off by ``signoff/sf_slice_b.toml``
+with the same limits, a frozen table against the base's final database
+(ports, pins, outline, clock tree and placement, the new flops excepted, and
+the V7 to M9 layers, which hold only the power grid, since no net is routed
+above M7) and a goal of at most 300 cells
+added or moved.
 
 Five spare groups are placed after global placement, one beside each bank's
 write control (its write-next-cycle and macro-write registers and its merge

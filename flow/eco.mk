@@ -61,7 +61,7 @@ $(FLOW_RESULTS_B)/6_0_route.odb: | $(FLOW_RESULTS_B)/6_0_eco.odb
 # only; then setup and hold by threshold-voltage swap on the new wires
 # (make route-vt-b), each step gated on the router's own count, and the
 # timing on a last extraction for the stamp. Fill follows.
-ROUTE_B = ROUTE_STAGE=6_0_route ROUTE_SDC=6_0_route.sdc
+ROUTE_B = ROUTE_STAGE=6_0_route ROUTE_SDC=6_0_route.sdc ROUTE_REDO_KEEP=CLOCK
 ROUTE_CLOSED_B = $(FLOW_RESULTS_B)/6_0_route.closed
 route_timing_b = $(ORFS_B) $(ROUTE_B) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl ROUTE_EXTRACT=6_0_route RUN_LOG_NAME_STEM=$(1)
 

@@ -461,12 +461,10 @@ foreach endpoint [concat $pins $endpoints] {
 }
 
 # dead logic
-# Cells left driving nothing are removed, back along their inputs. Spares,
-# flops, macros and clock gates stay.
-set removed {}
-set pending [dict keys $touched]
-while {[llength $pending]} {
-  set pending [lassign $pending net_name]
+# Cells left driving nothing stay where they are, as in a metal-only change,
+# since the frozen placement counts a removed cell. They are listed.
+set dead {}
+foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
   if {$net eq "NULL" || [llength [$net getBTerms]] || [$net isSpecial]} {
     continue
@@ -480,28 +478,12 @@ while {[llength $pending]} {
       set driver [$iterm getInst]
     }
   }
-  if {$loads} {
-    continue
+  if {!$loads && $driver ne "" && ![dict exists $patch_insts [$driver getName]]} {
+    lappend dead [$driver getName]
   }
-  if {$driver ne ""} {
-    set master [$driver getMaster]
-    if {[$driver isDoNotTouch] || [$master isBlock] || [$master isSequential] ||
-        [string match spare_* [$driver getName]] || [regexp {^(ICG|SDFH|DFF)} [$master getName]]} {
-      continue
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend pending [[$iterm getNet] getName]
-      }
-    }
-    lappend removed [$driver getName]
-    odb::dbInst_destroy $driver
-  }
-  dict unset touched $net_name
-  odb::dbNet_destroy $net
 }
 
-puts "eco_b: [llength $added] cells added, [llength $used_spares] spares used, [llength $removed] cells removed"
+puts "eco_b: [llength $added] cells added, [llength $used_spares] spares used, [llength $dead] cells left driving nothing"
 foreach line $used_spares {
   puts "eco_b: spare $line"
 }
@@ -512,8 +494,8 @@ foreach name $added {
 foreach line $used_spares {
   puts $summary "spare $line"
 }
-foreach name $removed {
-  puts $summary "removed $name"
+foreach name $dead {
+  puts $summary "dead $name"
 }
 close $summary
 
@@ -546,13 +528,19 @@ estimate_parasitics -placement
 timing_summary "patched timing on placement parasitics"
 
 # timing repair on the patch's nets
-# Every other signal net is marked dont-touch for the repair, so buffers and
-# sizes change only where the patch made new loads, and the marks are taken
-# off again before the database is written. Hold is left to the repair after
-# the clock tree.
+# Every other signal net and every cell of the base is marked dont-touch for
+# the repair, so buffers are added and cells sized only where the patch made
+# new loads, and no base cell changes its size or place (the placement is
+# frozen). The marks are taken off again before the database is written.
+# Hold, and the base cells' threshold voltages, are left to the swap on the
+# patch route.
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set added_names [dict create]
+foreach name $added {
+  dict set added_names $name 1
 }
 set marked {}
 foreach net [$block getNets] {
@@ -561,10 +549,20 @@ foreach net [$block getNets] {
     lappend marked $net
   }
 }
+set marked_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![dict exists $added_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend marked_cells $inst
+  }
+}
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
 foreach net $marked {
   $net setDoNotTouch 0
+}
+foreach inst $marked_cells {
+  $inst setDoNotTouch 0
 }
 
 set repair_added {}
@@ -589,6 +587,11 @@ foreach name $repair_resized {
   puts $summary "repair resized $name"
 }
 close $summary
+foreach name $repair_resized {
+  if {![dict exists $added_names $name]} {
+    error "eco_b: the repair resized the base cell $name"
+  }
+}
 lappend added {*}$repair_added
 legalize $movable
 check_placement -verbose

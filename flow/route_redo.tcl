@@ -3,7 +3,7 @@
 # (route_held in route_save.tcl) leaves violations between its new wires
 # and held ones that the router does not check (run 028: 1,122 at
 # sign-off); a whole route checks every wire. Every signal and clock
-# net's wire is taken off, the guides of the global and incremental global
+# net's wire is taken off (stepping B keeps its clock wires), the guides of the global and incremental global
 # routes stay, and the stock detailed route runs with its pin access. The
 # route before is kept as <stage>.previous.odb. The stage is the base's
 # detailed route (5_2_route) unless ROUTE_STAGE names another: stepping B's
@@ -18,13 +18,24 @@ source_step_tcl PRE DETAIL_ROUTE
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Stepping B keeps the base's clock wires (ROUTE_REDO_KEEP=CLOCK), since
+# its clock tree is frozen. They are written again as FIXED, since the
+# router otherwise reroutes a kept net that meets a violation (on gcd, one
+# of six clock nets). A clock net that the patch unwired is routed.
+set keep [expr {[env_var_exists_and_non_empty ROUTE_REDO_KEEP] ? $::env(ROUTE_REDO_KEEP) : {}}]
 set wires 0
+set kept 0
 set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set wire [$net getWire]
+  if {[$net getSigType] in $keep && $wire ne "NULL"} {
+    wire_fix $net
+    incr kept
+    continue
+  }
   # a net of more than one pin needs a guide, with wires or without (a
   # net that route-eco ROUTE_ECO_DETAIL=none left unwired)
   if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
@@ -39,7 +50,7 @@ foreach net [$block getNets] {
 if {[llength $unguided]} {
   error "route-redo: [llength $unguided] nets of two or more pins have no guide, for example [lrange $unguided 0 4]"
 }
-puts "route-redo: $wires wires taken off"
+puts "route-redo: $wires wires taken off, $kept kept ($keep)"
 
 set arguments {}
 if {[env_var_exists_and_non_empty ROUTE_ROUNDS]} {

@@ -472,3 +472,98 @@ proc route_held {block route_args report {cells {}}} {
   puts "route-hold: the pass ended with $violations violations"
   return $violations
 }
+
+# the raw opcodes and operands of a wire, in pairs
+proc wire_raw {wire} {
+  set raw {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend raw [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $raw
+}
+
+# A net's wire written again with every path FIXED, so that the detailed
+# router keeps it as it is and routes the other nets round it. Junctions and
+# point properties, which the router never writes, stop the stage. The
+# decoder gives a patch rectangle's offsets only through reference
+# arguments, so they are read from the raw operands (a rectangle opcode, 14,
+# and its three operands, 11).
+proc wire_fix {net} {
+  set wire [$net getWire]
+  set rects {}
+  foreach {op value} [wire_raw $wire] {
+    if {($op & 0x1f) == 14} {
+      lappend rects [list $value]
+    } elseif {($op & 0x1f) == 11 && [llength $rects] && [llength [lindex $rects end]] < 4} {
+      lset rects end [concat [lindex $rects end] $value]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op \
+      $odb::dbWireDecoder_PATH {
+        lappend ops [list path [$decoder getLayer] NULL]
+      } $odb::dbWireDecoder_POINT {
+        if {[$decoder getProperty] != 0} {
+          error "wire_fix: [$net getName] has a point property"
+        }
+        lappend ops [list point {*}[$decoder getPoint]]
+      } $odb::dbWireDecoder_POINT_EXT {
+        lappend ops [list point {*}[$decoder getPoint_ext]]
+      } $odb::dbWireDecoder_VIA {
+        lappend ops [list via [$decoder getVia]]
+      } $odb::dbWireDecoder_TECH_VIA {
+        lappend ops [list tech_via [$decoder getTechVia]]
+      } $odb::dbWireDecoder_RECT {
+        set rects [lassign $rects rect]
+        lappend ops [list rect {*}$rect]
+      } $odb::dbWireDecoder_ITERM {
+        lappend ops [list iterm [$decoder getITerm]]
+      } $odb::dbWireDecoder_BTERM {
+        lappend ops [list bterm [$decoder getBTerm]]
+      } $odb::dbWireDecoder_RULE {
+        if {[lindex $ops end 0] ne "path"} {
+          error "wire_fix: [$net getName] has a rule after [lindex $ops end 0]"
+        }
+        lset ops end 2 [$decoder getRule]
+      } default {
+        error "wire_fix: [$net getName] has wire opcode $op"
+      }
+  }
+  set before [wire_raw $wire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach entry $ops {
+    set values [lassign $entry kind]
+    switch $kind {
+      path {
+        lassign $values layer rule
+        if {$rule eq "NULL"} {
+          $encoder newPath $layer FIXED
+        } else {
+          $encoder newPath $layer FIXED $rule
+        }
+      }
+      point { $encoder addPoint {*}$values }
+      via { $encoder addVia {*}$values }
+      tech_via { $encoder addTechVia {*}$values }
+      rect { $encoder addRect {*}$values }
+      iterm { $encoder addITerm {*}$values }
+      bterm { $encoder addBTerm {*}$values }
+    }
+  }
+  $encoder end
+  # the same wire, with only the paths' wire type changed
+  set after [wire_raw $wire]
+  if {[llength $before] != [llength $after]} {
+    error "wire_fix: [$net getName] changed its length"
+  }
+  foreach {op value} $before {new_op new_value} $after {
+    set mask [expr {($op & 0x1f) in {0 1 2 13} ? 0x1f : 0xff}]
+    if {($op & $mask) != ($new_op & $mask) || $value != $new_value} {
+      error "wire_fix: [$net getName] changed beyond its wire type"
+    }
+  }
+}
