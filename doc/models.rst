@@ -105,7 +105,7 @@ sf_slice*. It holds:
 - the space reservation, one a cycle for the oldest lookup parked for space,
   and the room rule for lookups without one,
 - the stepping B scrub, as a corrected error that the environment may give
-  any lookup that resolves.
+  any lookup that resolves, written by a lookup that completes.
 
 The environment is the home node, the mesh stop and one cluster. The home
 node sends a READ for a line whose previous READ has been answered, an EVICT
@@ -244,11 +244,9 @@ These decisions were made in writing the pipeline model:
 - The same-set hold ends with cycle 8, so a lookup of the set can be
   granted in the older lookup's cycle 9 and reads after its write. The model
   confirms that this read sees the write.
-- In stepping B the model lets a lookup that parks with a corrected error
-  write its row in cycle 9, and confirms that the write-next-cycle bit keeps
-  the re-granted lookup off the bank in that cycle. The design writes no
-  scrub at a park, which is the model's case of a park without a corrected
-  error.
+- In stepping B a lookup that completes with a corrected error writes its
+  row in cycle 9 even without an update, and a lookup that parks writes
+  nothing, as in the design.
 - The home node sends at most one READ of a line at a time, and sends an
   EVICT only for a line that the cluster holds and has no READ open. The
   cluster takes its copy when the READ result leaves the port, which is the

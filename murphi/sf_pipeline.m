@@ -672,17 +672,17 @@ begin
     queue[grant_slot].stage := 2;
   endif;
 
-  -- cycles 7 to 9, where the bank scrubs a corrected row even for a lookup that parks
+  -- cycles 7 to 9, where in stepping B a completing lookup scrubs a corrected row
   if late[8].valid & late[8].writes then
     late[9] := late[8];
   else
     clear_late(9);
   endif;
   late[8] := late[7];
-  if resolving & (completes | (STEPPING_B & corrected)) then
+  if resolving & completes then
     late[7].valid := true;
     late[7].set := lookup.line.set;
-    late[7].holds_set := completes;
+    late[7].holds_set := true;
     late[7].writes := writes | (STEPPING_B & corrected);
   else
     clear_late(7);
