@@ -917,8 +917,10 @@ with weights of 56 READ_SHARED, 12 READ_UNIQUE, 24 EVICT, 4 INVALIDATE and 4
 QUERY. A read asks for a line that another cluster holds in 30% of cases and
 for a new line otherwise, and a cluster that already holds 448 lines sends
 an EVICT of one of them instead of a read. At least half of the queries are
-for new lines. The share of allocations that evict is not set directly and
-follows from this traffic. The mesh stop delivers each back-invalidation 2
+for new lines. The share of allocations that evict follows from this
+traffic and is not set directly: in the measured window of the base's run
+with seed 1, 626 of 2,431 allocations (26%) evicted a line, and 5,209
+lookups completed in 6,000 cycles. The mesh stop delivers each back-invalidation 2
 to 6 cycles after it leaves, one a cycle, and returns its snoop credit in
 the next cycle. Each cluster answers 20 to 60 cycles after delivery, and an
 ack credit is back at the mesh stop in the cycle in which the slice returns
