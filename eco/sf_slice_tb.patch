@@ -1,6 +1,6 @@
 --- a/tb/sf_slice_tb.sv
 +++ b/tb/sf_slice_tb.sv
-@@ -852,7 +852,7 @@
+@@ -863,7 +863,7 @@
  
      // read-only, unmapped and unaligned
      reg_expect_error(1, REG_ID, 32'h0);
@@ -9,7 +9,7 @@
      reg_expect_error(1, REG_STATUS, 32'hFFFF_FFFF);
      foreach (unmapped[i]) begin
        reg_expect_error(0, unmapped[i]);
-@@ -1806,6 +1806,64 @@
+@@ -1876,6 +1876,86 @@
      check_registers();
    endtask
  
@@ -23,8 +23,10 @@
 +
 +  // A lookup, six queries of other banks and a query of the lookup's bank are accepted in
 +  // consecutive cycles. The last is first eligible in the lookup's cycle 8, which the bank's write
-+  // slot takes, so its latency shows whether the lookup wrote its row.
-+  task automatic probe_write(bit [45:0] line, bit [2:0] code, int cluster, output outcome_t o, output bit written);
++  // slot takes, so its latency shows whether the lookup wrote its row. A lookup that parks is
++  // probed on its first pass and left parked.
++  task automatic probe_write(bit [45:0] line, bit [2:0] code, int cluster, output outcome_t o, output bit written,
++                             input bit parks = 0);
 +    bit [9:0] set = set_index(line);
 +    bit [45:0] probe_line;
 +    bit found = 0;
@@ -40,7 +42,8 @@
 +    push_request(line, code, cluster);
 +    for (int i = 0; i < 6; i++) push_request(make_line(probe_sets[i], 3000 + i), QUERY, 0);
 +    push_request(probe_line, QUERY, 0);
-+    wait_idle();
++    if (parks) cycles(60);
++    else wait_idle();
 +
 +    for (int i = start; i < result_log.size(); i++) begin
 +      if (result_log[i].lookup.line == line) begin
@@ -53,6 +56,11 @@
 +      end else begin
 +        verify(result_log[i].latency == LATENCY, "query of another bank delayed beside the write probe");
 +      end
++    end
++    if (parks) begin
++      verify(!found, "probed lookup answered instead of parking");
++      verify(result_log.size() == start + 7, "write probe lost a result");
++      return;
 +    end
 +    verify(found && result_log.size() == start + 8, "write probe lost a result");
 +    verify(o.latency == LATENCY, $sformatf("probed lookup answered after %0d cycles", o.latency));
@@ -71,10 +79,24 @@
 +    reg_expect(REG_ERR_INJECT, inject & ~32'h1);
 +  endtask
 +
++  // victims from new sets until every entry holds one
++  task automatic fill_victim_buffer();
++    int sets[$];
++
++    @(negedge clk);
++    for (int v = model.occupied(); v < ENTRIES; v++) begin
++      sets.push_back(unused_set(v % 4));
++      for (int i = 0; i < 8; i++) push_request(make_line(sets[sets.size() - 1], i), READ_SHARED, v);
++    end
++    foreach (sets[i]) push_request(make_line(sets[i], 8), READ_SHARED, i);
++    wait_idle();
++    verify(model.victim_count() == ENTRIES, $sformatf("%0d victims, expected a full buffer", model.victim_count()));
++  endtask
++
    task automatic run_scrub();
      outcome_t o;
      int bank;
-@@ -1813,6 +1871,12 @@
+@@ -1883,6 +1963,12 @@
      bit [45:0] lines[4];
      bit [31:0] inject;
      bit [5:0] bits[$] = '{6'd3, 6'd40, 6'd60};
@@ -87,7 +109,7 @@
  
      bank = $urandom_range(0, 3);
      for (int s = 0; s < 4; s++) begin
-@@ -1846,11 +1910,133 @@
+@@ -1916,11 +2002,167 @@
      wait_quiet();
      check_registers();
  
@@ -166,32 +188,66 @@
 +    verify(o.result.in_victim && o.result.presence == 16'h0004 && o.result.corrected == !model.scrub_on_read,
 +           "victim entry or set wrong after an eviction beside a scrub");
 +
-+    // a lookup that parks on a draining line scrubs its set at the park
-+    set = (fresh_set() & ~3) | bank;
-+    fill_set(set, 0, 8, 1);
++    // A lookup writes nothing when it parks. It reports, counts and logs the error when it completes,
++    // and in stepping B scrubs the row then.
++    set = unused_set(0);
++    fill_set(set, 0, 8, 3);
 +    victim_line = model.next_victim_line(set);
-+    reg_write(REG_ERR_INJECT, {15'b0, 6'd0, 6'd7, 3'd4, 1'b0, 1'b1});
 +    lookup(make_line(set, 8), READ_SHARED, 3, o);
++    verify(model.find_victim(victim_line) >= 0, "no victim made in the set to be parked on");
++    reg_write(REG_ERR_INJECT, {15'b0, 6'd0, 6'd14, 3'd6, 1'b0, 1'b1});
++    lookup(make_line(set, 8), READ_SHARED, 5, o);
++    verify(o.set_written, "injecting lookup did not write its row");
++    reg_write(REG_ERR_LOG, 0);
++    reg_write(REG_ECC_CORRECTED, 0);
 +    hold_line_acks = 1;
 +    held_ack_line = victim_line;
 +    reg_write(REG_WATERMARK, 0);
 +    for (int waited = 0; !model.last_drain.exists(victim_line) && waited < 3000; waited++) cycles(1);
-+    verify(model.last_drain.exists(victim_line), "victim of the scrubbed set not drained");
-+    reg_write(REG_ERR_LOG, 0);
-+    first = result_log.size();
-+    logging = 1;
-+    @(negedge clk);
-+    push_request(victim_line, QUERY, 0);
-+    cycles(60);
-+    verify(result_log.size() == first, "lookup of a draining line answered");
++    verify(model.last_drain.exists(victim_line), "victim of the set not drained");
++    reg_write(REG_WATERMARK, 31);
++    probe_write(victim_line, QUERY, 1, o, written, 1);
++    verify(!written, "lookup wrote its row when it parked on a draining line");
++    reg_expect(REG_ECC_CORRECTED, 0);
++    reg_expect(REG_ERR_LOG, 0);
 +    release_acks(victim_line, cycle + 5);
 +    hold_line_acks = 0;
 +    wait_idle();
 +    o = result_log[result_log.size() - 1];
-+    verify(o.lookup.line == victim_line && o.result.drain_wait && !o.result.tracked &&
-+           o.result.corrected == !model.scrub_on_read, "parked lookup found the wrong row");
-+    // an error scrubbed at a park is never reported
-+    reg_expect(REG_ERR_LOG, model.scrub_on_read ? 32'h0 : {17'b0, 3'd4, set[9:0], 1'b0, 1'b1});
++    verify(o.lookup.line == victim_line && o.result.drain_wait && !o.result.tracked && o.result.corrected,
++           "lookup parked on a draining line did not report its corrected error");
++    reg_expect(REG_ECC_CORRECTED, 1);
++    reg_expect(REG_ERR_LOG, {17'b0, 3'd6, set[9:0], 1'b0, 1'b1});
++    probe_write(make_line(set, 1), QUERY, 0, o, written);
++    verify(o.result.corrected == !model.scrub_on_read && !written, "row not scrubbed exactly once after the park");
++    wait_quiet();
++    check_registers();
++
++    // the same, parked for space
++    set = unused_set(bank);
++    fill_set(set, 0, 8, 2);
++    reg_write(REG_ERR_INJECT, {15'b0, 6'd0, 6'd52, 3'd2, 1'b0, 1'b1});
++    lookup(make_line(set, 7), READ_SHARED, 4, o);
++    verify(o.set_written, "injecting lookup did not write its row");
++    fill_victim_buffer();
++    reg_write(REG_ERR_LOG, 0);
++    reg_write(REG_ECC_CORRECTED, 0);
++    hold_all_acks = 1;
++    line = make_line(set, 8);
++    probe_write(line, READ_SHARED, 9, o, written, 1);
++    verify(!written, "lookup wrote its row when it parked for space");
++    reg_expect(REG_ECC_CORRECTED, 0);
++    reg_expect(REG_ERR_LOG, 0);
++    hold_all_acks = 0;
++    foreach (acks[i]) release_acks(acks[i].line, cycle + 5);
++    wait_idle();
++    o = result_log[result_log.size() - 1];
++    verify(o.lookup.line == line && o.result.space_wait && !o.result.tracked && o.result.corrected,
++           "lookup parked for space did not report its corrected error");
++    reg_expect(REG_ECC_CORRECTED, 1);
++    reg_expect(REG_ERR_LOG, {17'b0, 3'd2, set[9:0], 1'b0, 1'b1});
++    probe_write(make_line(set, 1), QUERY, 0, o, written);
++    verify(!o.result.corrected && !written, "row not written exactly once after the park");
 +    reg_write(REG_WATERMARK, WATERMARK_RESET);
 +    wait_quiet();
 +    check_registers();

@@ -933,6 +933,36 @@ module sf_slice_tb;
     check_registers();
   endtask
 
+  function automatic bit [31:0] inject_word(int way, int bit0, int bit1 = 0, bit double = 0);
+    return {15'b0, 6'(bit1), 6'(bit0), 3'(way), double, 1'b1};
+  endfunction
+
+  // a shared read by a cluster new to the line writes its set and takes the armed injection
+  task automatic inject_by_read(bit [45:0] line, int cluster, bit [31:0] inject);
+    outcome_t o;
+
+    reg_write(REG_ERR_INJECT, inject);
+    lookup(line, READ_SHARED, cluster, o);
+    verify(o.set_written, "injecting lookup did not write its row");
+    reg_expect(REG_ERR_INJECT, inject & ~32'h1);
+  endtask
+
+  // Double-bit errors are injected first. Every row write re-encodes the corrected way that it reads,
+  // so a set holds at most one corrected way, and it must come last. The line of way 0 takes the
+  // writes, and a query of way 7 then finds every error at once.
+  task automatic log_errors(int bank, bit [31:0] injects[$], int way, bit uncorrectable);
+    outcome_t o;
+    int set = unused_set(bank);
+
+    fill_set(set, 0, 8, 1);
+    foreach (injects[i]) inject_by_read(make_line(set, 0), 2 + i, injects[i]);
+    reg_write(REG_ERR_LOG, 0);
+    lookup(make_line(set, 7), QUERY, 0, o);
+    verify(o.result.tracked && o.result.corrected && !o.result.uncorrectable,
+           "query of a set with several errors reported wrongly");
+    reg_expect(REG_ERR_LOG, {17'b0, 3'(way), set[9:0], uncorrectable, 1'b1});
+  endtask
+
   task automatic run_ecc();
     outcome_t o;
     int set;
@@ -1173,6 +1203,14 @@ module sf_slice_tb;
       end
     verify(found, "victim kept in its entry was never drained");
     reg_write(REG_WATERMARK, WATERMARK_RESET);
+    wait_quiet();
+    check_registers();
+
+    // ERR_LOG names the lowest uncorrectable way of the set, else the lowest corrected way
+    log_errors(0, '{inject_word(5, 29, 38, 1), inject_word(4, 0)}, 5, 1);
+    log_errors(1, '{inject_word(2, 7, 50, 1), inject_word(6, 21)}, 2, 1);
+    log_errors(2, '{inject_word(6, 12, 44, 1), inject_word(3, 1, 63, 1), inject_word(1, 33)}, 3, 1);
+    log_errors(3, '{inject_word(5, 45)}, 5, 0);
     wait_quiet();
     check_registers();
   endtask
