@@ -528,12 +528,14 @@ estimate_parasitics -placement
 timing_summary "patched timing on placement parasitics"
 
 # timing repair on the patch's nets
-# Every other signal net and every cell of the base is marked dont-touch for
-# the repair, so buffers are added and cells sized only where the patch made
-# new loads, and no base cell changes its size or place (the placement is
-# frozen). The marks are taken off again before the database is written.
-# Hold, and the base cells' threshold voltages, are left to the swap on the
-# patch route.
+# Every other signal net is marked dont-touch for the repair, so buffers are
+# added and cells sized only where the patch made new loads, and the marks
+# are taken off again before the database is written. The placement is
+# frozen, so a base cell that the repair gives a master of another width
+# keeps its place, and is set back where it no longer fits there; a
+# threshold-voltage swap keeps the width. Base cells cannot be marked
+# dont-touch instead: a buffer is then refused in front of any of them
+# (RSZ-3006). Hold is left to the swap on the patch route.
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -549,21 +551,80 @@ foreach net [$block getNets] {
     lappend marked $net
   }
 }
-set marked_cells {}
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && ![dict exists $added_names [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend marked_cells $inst
-  }
-}
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
 foreach net $marked {
   $net setDoNotTouch 0
 }
-foreach inst $marked_cells {
-  $inst setDoNotTouch 0
+# base cells of another width: kept where the wider cell still fits at its
+# place, beside its row neighbours and inside its row, else set back
+set widened {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict exists $added_names $name]} {
+    continue
+  }
+  set old [$db findMaster [dict get $masters_before $name]]
+  if {[$old getName] ne [[$inst getMaster] getName] && [$old getWidth] != [[$inst getMaster] getWidth]} {
+    lappend widened [list $inst $old]
+  }
 }
+set row_cells [dict create]
+set tall {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box getDY] > $row_height} {
+    lappend tall $inst
+  } else {
+    dict lappend row_cells [$box yMin] $inst
+  }
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc fits_in_place {inst row_cells row_spans tall} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set inside 0
+  if {[dict exists $row_spans $y0]} {
+    foreach span [dict get $row_spans $y0] {
+      if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
+        set inside 1
+      }
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach other [concat [dict get $row_cells $y0] $tall] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 && [$other_box yMin] < $y1 && [$other_box yMax] > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+set kept 0
+set reverted 0
+foreach entry $widened {
+  lassign $entry inst old
+  if {[fits_in_place $inst $row_cells $row_spans $tall]} {
+    incr kept
+  } else {
+    $inst swapMaster $old
+    incr reverted
+  }
+}
+puts "eco_b: [llength $widened] base cells of another width, $kept kept in place, $reverted set back"
 
 set repair_added {}
 set repair_resized {}
@@ -575,7 +636,9 @@ foreach inst [$block getInsts] {
     dict set movable $name 1
   } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     lappend repair_resized $name
-    dict set movable $name 1
+    if {[dict exists $added_names $name]} {
+      dict set movable $name 1
+    }
   }
 }
 puts "eco_b: repair added [llength $repair_added] cells and resized [llength $repair_resized]"
@@ -587,13 +650,47 @@ foreach name $repair_resized {
   puts $summary "repair resized $name"
 }
 close $summary
-foreach name $repair_resized {
-  if {![dict exists $added_names $name]} {
-    error "eco_b: the repair resized the base cell $name"
-  }
-}
 lappend added {*}$repair_added
 legalize $movable
+
+# A widened base cell that fits beside its neighbours can still break the
+# placer's other checks (blocked layers, for a flop under the grid's M3
+# straps): those named in the placer's report are set back and the new
+# cells legalized again.
+package require json
+set report $::env(REPORTS_DIR)/6_0_eco_placement.json
+file delete $report
+if {[catch {check_placement -verbose -report_file_name $report}]} {
+  if {![file exists $report]} {
+    error "eco_b: check_placement failed without its report"
+  }
+  set file [open $report]
+  set failures [json::json2dict [read $file]]
+  close $file
+  set named [dict create]
+  dict for {category content} [dict get $failures DPL category] {
+    foreach violation [dict get $content violations] {
+      foreach source [dict get $violation sources] {
+        dict set named [dict get $source name] $category
+      }
+    }
+  }
+  set widened_names [dict create]
+  foreach entry $widened {
+    lassign $entry inst old
+    dict set widened_names [$inst getName] $old
+  }
+  set set_back 0
+  dict for {name category} $named {
+    if {![dict exists $widened_names $name]} {
+      error "eco_b: placement check $category on $name, which is not a widened base cell"
+    }
+    [$block findInst $name] swapMaster [dict get $widened_names $name]
+    incr set_back
+  }
+  puts "eco_b: $set_back widened base cells set back after the placement check"
+  legalize $movable
+}
 check_placement -verbose
 
 # the patched netlist against the new synthesis, on other random words
