@@ -40,3 +40,4 @@ run,commit,work folder,stage,victim depth,synthesis cells,placed cells,utilizati
 028,21ded2d on run 025's swapped route,sf_slice (clone of run 025),closing step to GDS and sign-off,16,80025,,,-24.29,-357,50,,first sign-off of the current flow: SIGNOFF FAIL with hold output setup and IR met; setup and slew open; routing DRC and LVS failed on 1122 violations between new and held wires that the held route did not count; make route-check added
 029,5166b03 on run 028's closing route,sf_slice (clone of run 025),closing step with a whole route from the guides to GDS and sign-off,16,80025,94948,53.8,0.94,0,0,,first route that passes routing DRC LVS slack and electrical at sign-off; whole route from guides replaces the held route; route-check does not gate
 030,82e7f3d (make signoff on a clean clone),sf_slice (clone),detailed route and closing step to the whole route,16,80041,,,-21.57,-220,22,0,chain repeats runs 024 and 025 to the detailed route on a third machine; swap ends by itself at -21.57 ps; repair 387 cells; whole route stopped by hand before its first round; chain takes about 8 h to the base sign-off on this machine
+031,9362902 (make signoff on a clean clone),sf_slice (clone),whole chain to sign-off with the first detailed route cut to round 0,16,80142,95057,53.9,-8.95,-111,25,0,first make signoff from a clean clone to the verdict (3 h 53 min): SIGNOFF FAIL 26 passed on setup -8.95 ps slew at 21 pins hold -0.94 ps at scan_in[6] and the record; one closing pass from a round-0 route leaves the repair short of its target; a second closing pass tried
