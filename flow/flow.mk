@@ -94,17 +94,33 @@ ROUTE_CLOSED = $(FLOW_RESULTS)/5_2_route.closed
 ROUTE_SETUP_MARGIN ?= 10
 ROUTE_SLEW_MARGIN ?= 15
 
+# The repair, whole route and last swap run again, up to CLOSE_PASSES
+# passes, while setup on the last extraction is negative. In run 031 one
+# pass from a round-0 route ended at -8.95 ps: the repair on that route's
+# extraction stopped at +0.65 ps, short of its target, and the whole route
+# then lost 15 ps.
+CLOSE_PASSES ?= 2
+
 $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
 	$(if $(CLOSE_FIRST_ROUNDS),,$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb))
 	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS=setup
-	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='design setup hold' ROUTE_ECO_DETAIL=none \
-		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) SLEW_MARGIN=$(ROUTE_SLEW_MARGIN)
-	$(MAKE) --no-print-directory route-redo
-	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
-	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS='setup hold'
-	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
-	$(call route_timing,5_2_route,5_2_route_closed)
-	grep -h "^worst slack\|^tns" $(FLOW_WORK)/logs/5_2_route_closed.log > $@.next
+	@pass=1; while :; do \
+		$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='design setup hold' ROUTE_ECO_DETAIL=none \
+			ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) && \
+		$(MAKE) --no-print-directory route-redo && \
+		$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb) && \
+		$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS='setup hold' && \
+		$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb) && \
+		$(call route_timing,5_2_route,5_2_route_closed_$$pass) || exit 1; \
+		slack=$$(awk '/^worst slack max/ {print $$4}' $(FLOW_WORK)/logs/5_2_route_closed_$$pass.log); \
+		test -n "$$slack" || { echo "route-close: no setup slack in 5_2_route_closed_$$pass.log" >&2; exit 1; }; \
+		echo "route-close: pass $$pass ends at setup $$slack ps"; \
+		if awk "BEGIN { exit !($$slack >= 0) }" || test $$pass -ge $(CLOSE_PASSES); then \
+			grep -h "^worst slack\|^tns" $(FLOW_WORK)/logs/5_2_route_closed_$$pass.log > $@.next || exit 1; \
+			break; \
+		fi; \
+		pass=$$((pass + 1)); \
+	done
 	mv $@.next $@
 
 $(FLOW_RESULTS)/5_route.odb: | $(ROUTE_CLOSED)

@@ -176,6 +176,13 @@ settings: the repair on the whole route's extraction reached its setup
 target (+10.13 ps; 18 buffers, 51 resized), repaired slew on 27 nets (16
 buffers) and hold at 25 endpoints (25 cells, +10.03 ps), 59 cells added
 and 47 resized, 2,212 nets for the whole route, which started at 00:38.
+The whole route reached 0 violations in seven rounds (29,484, 3,729,
+2,397, 78, 4, 4, 0; 00:38 to 01:33), and on its extraction setup read
+-0.56 ps at one endpoint (TNS -0.56 ps) and hold +8.94 ps; the last swap
+(01:33 to 01:37) found nothing to swap. From this the chain's closing
+step repeats the repair, whole route and last swap while setup is
+negative, up to ``CLOSE_PASSES`` (2) passes. The fill, GDS and sign-off of
+this second pass were still running when this record was last written.
 
 Not run
 -------
