@@ -123,7 +123,27 @@ $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
 	done
 	mv $@.next $@
 
-$(FLOW_RESULTS)/5_route.odb: | $(ROUTE_CLOSED)
+# The closed route's last misses, on its extraction with the committed SDC
+# read as the sign-off reads it (route_save.tcl): load pins over the slew
+# limit are split off to a new buffer (slew_split.tcl; run 031 left the
+# same 22 pins on four nets after each closing pass), and hold is repaired.
+# Only the changed nets and their neighbours are routed again, round the
+# held wires of every other net; then the threshold-voltage swap for setup
+# and hold, and the timing on a last extraction for the stamp.
+ROUTE_TOUCHED = $(FLOW_RESULTS)/5_2_route.touched
+$(ROUTE_TOUCHED): | $(ROUTE_CLOSED)
+	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='split hold' ROUTE_ECO_DETAIL=held
+	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
+	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS='setup hold'
+	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
+	$(call route_timing,5_2_route,5_2_route_touched)
+	grep -h "^worst slack\|^tns" $(FLOW_WORK)/logs/5_2_route_touched.log > $@.next
+	mv $@.next $@
+
+.PHONY: route-touchup
+route-touchup: | $(ROUTE_TOUCHED)
+
+$(FLOW_RESULTS)/5_route.odb: | $(ROUTE_TOUCHED)
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -6,8 +6,9 @@
 # are taken out, and the global and detailed routers route those nets again
 # round the wires that stay. The route before the first repair is kept
 # as 5_2_route.pre_eco.odb.
-# ROUTE_ECO_REPAIRS names the repairs to run (design, setup, hold; all three
-# unless set). The closing step of the flow runs design and hold only, after
+# ROUTE_ECO_REPAIRS names the repairs to run (design, split, setup, hold;
+# design, setup and hold unless set). split buffers the far loads of a net
+# whose loads miss the slew limit on the extraction (slew_split.tcl). The closing step of the flow runs design and hold only, after
 # the threshold-voltage swap has taken setup as far as it goes without new
 # wires, since every net that the setup repair tries loses its wires.
 # ROUTE_ECO_DETAIL names how the nets taken off are routed in detail: held
@@ -23,23 +24,23 @@ if {$detail ni {held none}} {
   error "route-eco: ROUTE_ECO_DETAIL takes held or none, not '$detail'"
 }
 foreach repair $repairs {
-  if {$repair ni {design setup hold}} {
-    error "route-eco: ROUTE_ECO_REPAIRS takes design, setup and hold, not '$repair'"
+  if {$repair ni {design split setup hold}} {
+    error "route-eco: ROUTE_ECO_REPAIRS takes design, split, setup and hold, not '$repair'"
   }
 }
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/route_save.tcl
 source $flow_dir/hold_repair.tcl
+source $flow_dir/slew_split.tcl
 # The stage repairs as the global-route stage does and routes as the
 # detailed-route stage does, so the variables of neither are erased.
 
-load_design 5_2_route.odb 5_1_grt.sdc
+route_load_unconstrained 5_2_route
 set block [ord::get_db_block]
 if {![design_is_routed]} {
   error "route-eco: 5_2_route.odb has unrouted nets"
 }
-set_propagated_clock [all_clocks]
 
 # parasitics extracted from the route as it stands, by route_extract.tcl in
 # a session of its own
@@ -61,7 +62,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 estimate_parasitics -placement
-route_read_spef $spef
+# the committed SDC on the extraction, as the sign-off reads it
+route_constraints $spef
 # Asking whether the design has global routes loads them from the guides
 # that the database keeps; without that, the repair's first buffer tree
 # found no global route to the net's pins (RSZ-0074).
@@ -72,6 +74,9 @@ global_route -start_incremental
 puts "route-eco: repairs $repairs"
 if {"design" in $repairs} {
   repair_design_helper
+}
+if {"split" in $repairs} {
+  puts "route-eco: [split_slew_nets $block] nets split for slew"
 }
 if {"setup" in $repairs} {
   set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]

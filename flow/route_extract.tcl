@@ -9,19 +9,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] route_save.tcl]
 set from $::env(ROUTE_EXTRACT)
-load_design $from.odb [route_sdc]
+route_load_unconstrained $from
 if {![design_is_routed]} {
   error "route-timing: $from.odb has unrouted nets"
 }
 if {![env_var_exists_and_non_empty RCX_RULES]} {
   error "route-timing: the platform names no extraction rules (RCX_RULES)"
 }
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/$from.spef
 write_spef $spef
-route_read_spef $spef
+# the committed SDC on these parasitics, as the sign-off reads it
+route_constraints $spef
 puts "route-timing: $from on extracted parasitics"
 report_worst_slack -max
 report_worst_slack -min

@@ -97,6 +97,38 @@ proc route_read_spef {spef} {
   }
 }
 
+# The stages that time a detailed route (route_extract.tcl, route_eco.tcl,
+# route_vt.tcl) read the committed SDC as the sign-off reads it: after the
+# route's parasitics, with the tree built, so that the port budgets count
+# from the register nearest this route's own mean clock arrival
+# (at_mean_arrival). The SDC that the other stages load was written at
+# global route and keeps the register that that stage's tree gave. The
+# database is loaded with an empty SDC first, since an input delay with a
+# reference pin can be neither replaced nor unset.
+proc route_load_unconstrained {stage} {
+  set empty $::env(RESULTS_DIR)/route_unconstrained.sdc
+  set out [open $empty w]
+  puts $out "# written by flow/route_save.tcl: no constraints; the route stages source the committed SDC after the parasitics"
+  close $out
+  load_design $stage.odb [file tail $empty]
+}
+
+proc route_constraints {spef} {
+  route_read_spef $spef
+  set ::clock_tree_built 1
+  source $::env(SF_SDC)
+  # a load that the SDC sets is timed right only once the parasitics are
+  # read again
+  route_read_spef $spef
+  if {![array exists ::clock_arrival::chosen]} {
+    error "route-constraints: the SDC chose no reference register (at_mean_arrival)"
+  }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock register
+    puts "route-constraints: $clock port budgets count from $register"
+  }
+}
+
 # cells as routed: master, place and the net on each pin
 proc cell_state {inst} {
   lassign [$inst getLocation] x y

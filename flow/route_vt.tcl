@@ -17,18 +17,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] route_save.tcl]
 # the base's detailed route, or the stage that ROUTE_STAGE names
 set stage [route_stage]
-load_design $stage.odb [route_sdc]
+route_load_unconstrained $stage
 set block [ord::get_db_block]
 set db [ord::get_db]
 if {![design_is_routed]} {
   error "route-vt: $stage.odb has unrouted nets"
 }
-set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {![file exists $spef]} {
   error "route-vt: no $spef"
 }
-route_read_spef $spef
+# the committed SDC on the extraction, as the sign-off reads it
+route_constraints $spef
 
 set setup_margin [expr {[env_var_exists_and_non_empty ROUTE_SETUP_MARGIN] ? $::env(ROUTE_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
