@@ -8,9 +8,14 @@ set results $::env(RESULTS_DIR)
 set work $::env(OBJECTS_DIR)/eco_b
 file mkdir $work $::env(REPORTS_DIR)
 # A spare gate far from its loads costs more wire than a new cell beside
-# them. A new flop would load a clock leaf and lengthen a chain, so spare
-# flops are taken from further away.
-set spare_reach [expr {[env_var_exists_and_non_empty ECO_SPARE_REACH] ? $::env(ECO_SPARE_REACH) : 25}]
+# them, so spare gates are taken only within ECO_SPARE_REACH um, none by
+# default: on the closed route of run 031, with a reach of 25 um, the patch
+# took nine spare gates, and its worst path ran from update_valid through a
+# spare inverter of the arbiter's group and a spare AND of bank 0's group,
+# -79.36 ps on global-route parasitics; with new cells beside their loads
+# -53.35 ps. A new flop would load a clock leaf and lengthen a chain, so
+# spare flops are taken from further away.
+set spare_reach [expr {[env_var_exists_and_non_empty ECO_SPARE_REACH] ? $::env(ECO_SPARE_REACH) : 0}]
 set flop_reach [expr {[env_var_exists_and_non_empty ECO_FLOP_REACH] ? $::env(ECO_FLOP_REACH) : 80}]
 
 read_db $::env(ECO_BASE)
@@ -552,22 +557,22 @@ foreach net [$block getNets] {
   }
 }
 repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
-foreach net $marked {
-  $net setDoNotTouch 0
-}
 # base cells of another width: kept where the wider cell still fits at its
 # place, beside its row neighbours and inside its row, else set back
-set widened {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict exists $added_names $name]} {
-    continue
+proc widened_cells {block masters_before added_names} {
+  set db [ord::get_db]
+  set widened {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict exists $added_names $name]} {
+      continue
+    }
+    set old [$db findMaster [dict get $masters_before $name]]
+    if {[$old getName] ne [[$inst getMaster] getName] && [$old getWidth] != [[$inst getMaster] getWidth]} {
+      lappend widened [list $inst $old]
+    }
   }
-  set old [$db findMaster [dict get $masters_before $name]]
-  if {[$old getName] ne [[$inst getMaster] getName] && [$old getWidth] != [[$inst getMaster] getWidth]} {
-    lappend widened [list $inst $old]
-  }
+  return $widened
 }
 set row_cells [dict create]
 set tall {}
@@ -613,18 +618,40 @@ proc fits_in_place {inst row_cells row_spans tall} {
   }
   return 1
 }
-set kept 0
-set reverted 0
-foreach entry $widened {
-  lassign $entry inst old
-  if {[fits_in_place $inst $row_cells $row_spans $tall]} {
-    incr kept
-  } else {
-    $inst swapMaster $old
-    incr reverted
+# The repair runs again after each set-back, with the cells set back held
+# at their own width (dont-touch) so that it takes other moves on their
+# paths: on the closed route of run 031 one repair reached +0.65 ps on
+# placement parasitics and the ten cells set back then left -85.63 ps. A
+# held cell takes no buffer in front of it in the later rounds (RSZ-3006).
+set held_back {}
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
+  set widened [widened_cells $block $masters_before $added_names]
+  set kept 0
+  set reverted 0
+  foreach entry $widened {
+    lassign $entry inst old
+    if {[fits_in_place $inst $row_cells $row_spans $tall]} {
+      incr kept
+    } else {
+      $inst swapMaster $old
+      $inst setDoNotTouch 1
+      lappend held_back $inst
+      incr reverted
+    }
+  }
+  puts "eco_b: repair round $round: [llength $widened] base cells of another width, $kept kept in place, $reverted set back"
+  if {!$reverted} {
+    break
   }
 }
-puts "eco_b: [llength $widened] base cells of another width, $kept kept in place, $reverted set back"
+foreach inst $held_back {
+  $inst setDoNotTouch 0
+}
+foreach net $marked {
+  $net setDoNotTouch 0
+}
+set widened [widened_cells $block $masters_before $added_names]
 
 set repair_added {}
 set repair_resized {}
