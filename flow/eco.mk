@@ -59,14 +59,19 @@ $(FLOW_RESULTS_B)/6_0_route.odb: | $(FLOW_RESULTS_B)/6_0_eco.odb
 # the whole block routed again in detail from its guides (make
 # route-redo-b), since the patch left its touched nets with a global route
 # only; then setup and hold by threshold-voltage swap on the new wires
-# (make route-vt-b), each step gated on the router's own count, and the
-# timing on a last extraction for the stamp. Fill follows.
+# (make route-vt-b), the base's touch-up (make route-touchup-b) and the
+# swap again, each step gated on the router's own count, and the timing on
+# a last extraction for the stamp. Fill follows.
 ROUTE_B = ROUTE_STAGE=6_0_route ROUTE_SDC=6_0_route.sdc ROUTE_REDO_KEEP=CLOCK
 ROUTE_CLOSED_B = $(FLOW_RESULTS_B)/6_0_route.closed
 route_timing_b = $(ORFS_B) $(ROUTE_B) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl ROUTE_EXTRACT=6_0_route RUN_LOG_NAME_STEM=$(1)
 
 $(ROUTE_CLOSED_B): | $(FLOW_RESULTS_B)/6_0_route.odb
 	$(MAKE) --no-print-directory route-redo-b
+	$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb)
+	$(MAKE) --no-print-directory route-vt-b
+	$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb)
+	$(MAKE) --no-print-directory route-touchup-b
 	$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb)
 	$(MAKE) --no-print-directory route-vt-b
 	$(call route_clean,$(FLOW_RESULTS_B)/6_0_route.odb)
@@ -87,6 +92,21 @@ route-redo-b:
 	$(ORFS_B) $(ROUTE_B) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_redo.tcl RUN_LOG_NAME_STEM=$$stem || status=1; \
 	python3 flow/route_rounds.py $(FLOW_WORK_B)/logs/$$stem.log $(FLOW_WORK_B)/reports/route_rounds.txt || status=1; \
 	exit $$status
+
+# the base's touch-up (route-touchup, flow.mk) on the patch route: loads
+# over the slew limit split off to new buffers and hold repaired with new
+# cells, on the extraction with the committed SDC; the changed nets are
+# routed again round the held wires of the others
+.PHONY: route-touchup-b
+route-touchup-b:
+	@test -f $(FLOW_RESULTS_B)/6_0_route.odb || { echo "route-touchup-b: no $(FLOW_RESULTS_B)/6_0_route.odb" >&2; exit 1; }
+	@status=0; stem=6_0_route_eco_$$(( $$(ls $(FLOW_WORK_B)/logs/6_0_route_eco_*_repair.log 2>/dev/null | wc -l) + 1 )); \
+	$(call route_timing_b,$${stem}_before) || exit 1; \
+	$(ORFS_B) $(ROUTE_B) NUM_CORES=$(ROUTE_ECO_THREADS) ROUTE_ECO_REPAIRS='split hold' ROUTE_ECO_DETAIL=held \
+		run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
+	test $$status = 0 || exit 1; \
+	grep -q "^route-eco: no net changed" $(FLOW_WORK_B)/logs/$${stem}_repair.log || \
+		python3 flow/route_rounds.py $(FLOW_WORK_B)/logs/$${stem}_repair.log $(FLOW_WORK_B)/reports/route_rounds.txt
 
 # setup and hold by threshold-voltage swap on the patch route, from its
 # extraction (make route-vt for the base)

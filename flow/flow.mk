@@ -214,7 +214,8 @@ route-eco:
 	stem=5_2_route_eco_$$round; \
 	$(call route_timing,5_2_route,$${stem}_before) || exit 1; \
 	$(ORFS) NUM_CORES=$(ROUTE_ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
-	test "$(ROUTE_ECO_DETAIL)" = none || python3 flow/route_rounds.py $(FLOW_WORK)/logs/$${stem}_repair.log $(ROUTE_TABLE) || status=1; \
+	test "$(ROUTE_ECO_DETAIL)" = none || grep -q "^route-eco: no net changed" $(FLOW_WORK)/logs/$${stem}_repair.log || \
+		python3 flow/route_rounds.py $(FLOW_WORK)/logs/$${stem}_repair.log $(ROUTE_TABLE) || status=1; \
 	test $$status = 0 || exit 1; \
 	test "$(ROUTE_ECO_DETAIL)" = none || $(call route_timing,5_2_route,$${stem}_after)
 

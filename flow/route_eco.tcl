@@ -5,7 +5,8 @@
 # and resized cells are legalized, the wires of every net whose pins changed
 # are taken out, and the global and detailed routers route those nets again
 # round the wires that stay. The route before the first repair is kept
-# as 5_2_route.pre_eco.odb.
+# as 5_2_route.pre_eco.odb. ROUTE_STAGE names another stage's route
+# (stepping B's 6_0_route).
 # ROUTE_ECO_REPAIRS names the repairs to run (design, split, setup, hold;
 # design, setup and hold unless set). split buffers the far loads of a net
 # whose loads miss the slew limit on the extraction (slew_split.tcl). The closing step of the flow runs design and hold only, after
@@ -36,15 +37,16 @@ source $flow_dir/slew_split.tcl
 # The stage repairs as the global-route stage does and routes as the
 # detailed-route stage does, so the variables of neither are erased.
 
-route_load_unconstrained 5_2_route
+set stage [route_stage]
+route_load_unconstrained $stage
 set block [ord::get_db_block]
 if {![design_is_routed]} {
-  error "route-eco: 5_2_route.odb has unrouted nets"
+  error "route-eco: $stage.odb has unrouted nets"
 }
 
 # parasitics extracted from the route as it stands, by route_extract.tcl in
 # a session of its own
-set spef $::env(RESULTS_DIR)/5_2_route.spef
+set spef $::env(RESULTS_DIR)/$stage.spef
 if {![file exists $spef]} {
   error "route-eco: no $spef"
 }
@@ -68,7 +70,7 @@ route_constraints $spef
 # that the database keeps; without that, the repair's first buffer tree
 # found no global route to the net's pins (RSZ-0074).
 if {![grt::have_routes]} {
-  error "route-eco: 5_2_route.odb keeps no global route"
+  error "route-eco: $stage.odb keeps no global route"
 }
 global_route -start_incremental
 puts "route-eco: repairs $repairs"
@@ -164,6 +166,6 @@ if {$detail eq "held" && ![design_is_routed]} {
 }
 report_design_area
 # the route before its first repair stays as it was
-set first $::env(RESULTS_DIR)/5_2_route.pre_eco.odb
-route_write $::env(RESULTS_DIR)/5_2_route.odb \
-  [expr {[file exists $first] ? "$::env(RESULTS_DIR)/5_2_route.previous.odb" : $first}]
+set first $::env(RESULTS_DIR)/$stage.pre_eco.odb
+route_write $::env(RESULTS_DIR)/$stage.odb \
+  [expr {[file exists $first] ? "$::env(RESULTS_DIR)/$stage.previous.odb" : $first}]
