@@ -93,9 +93,10 @@ route-redo-b:
 	python3 flow/route_rounds.py $(FLOW_WORK_B)/logs/$$stem.log $(FLOW_WORK_B)/reports/route_rounds.txt || status=1; \
 	exit $$status
 
-# the base's touch-up (route-touchup, flow.mk) on the patch route: loads
-# over the slew limit split off to new buffers and hold repaired with new
-# cells, on the extraction with the committed SDC; the changed nets are
+# the base's touch-up (route-touchup, flow.mk) on the patch route, without
+# its setup repair, which would resize base cells: loads over the slew
+# limit split off to new buffers and hold repaired with new cells, on the
+# extraction with the committed SDC; the changed nets are
 # routed again round the held wires of the others
 .PHONY: route-touchup-b
 route-touchup-b:
