@@ -9,7 +9,8 @@
 # (stepping B's 6_0_route).
 # ROUTE_ECO_REPAIRS names the repairs to run (design, split, setup, hold;
 # design, setup and hold unless set). split buffers the far loads of a net
-# whose loads miss the slew limit on the extraction (slew_split.tcl). The closing step of the flow runs design and hold only, after
+# whose loads miss the slew limit on the extraction, and splits the long
+# stages of paths under the setup margin (slew_split.tcl). The closing step of the flow runs design and hold only, after
 # the threshold-voltage swap has taken setup as far as it goes without new
 # wires, since every net that the setup repair tries loses its wires.
 # ROUTE_ECO_DETAIL names how the nets taken off are routed in detail: held
@@ -79,6 +80,9 @@ if {"design" in $repairs} {
 }
 if {"split" in $repairs} {
   puts "route-eco: [split_slew_nets $block] nets split for slew"
+  set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]
+  puts "route-eco: [split_setup_nets $block $setup_margin] nets split for setup"
+  report_worst_slack -max
 }
 if {"setup" in $repairs} {
   set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]

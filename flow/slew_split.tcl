@@ -15,6 +15,17 @@
 # the buffer's wire to those loads each carry about half of the old
 # length. The new cell is legalized and routed by route-eco with the
 # others.
+#
+# Setup is split the same way: on the worst path of each endpoint under
+# ROUTE_SETUP_MARGIN ps, a net whose stage (its driver's input to the
+# path's load) takes over ROUTE_SPLIT_STAGE ps (default 100) has the path's
+# load, and every load within 10 um of it, moved to a new buffer
+# (ROUTE_SPLIT_SETUP_BUFFER) midway. The resizer's setup repair on the
+# route is not used for this: on run 031's second-pass route it took the
+# worst endpoint from -0.565 to +5.3 ps by two resizes and two pin swaps on
+# placement parasitics, and the nets that it touched, routed again round
+# the held wires, left it at -34.18 ps, the two long stages of its path
+# (an OA211x2 into 13.3 fF, 151 ps, and an OR3x2, 128 ps) at 176 and 135 ps.
 
 # {pin limit slew} for each pin over the slew limit, from the timer's own
 # report; a line that does not read stops the stage
@@ -51,6 +62,33 @@ proc pin_centre {block pin} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# moves loads (pins of one net) to a new buffer midway between the net's
+# driver and their centroid; returns the cell's name, the place asked for
+# and the place given, in microns
+proc split_loads {block driver loads buffer name} {
+  set xs 0.0
+  set ys 0.0
+  foreach load $loads {
+    lassign [pin_centre $block $load] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  lassign [pin_centre $block $driver] dx dy
+  set x [expr {($dx + $xs / [llength $loads]) / 2.0}]
+  set y [expr {($dy + $ys / [llength $loads]) / 2.0}]
+  insert_buffer -buffer_cell $buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  # insert_buffer may add a number to the names given
+  set made [get_cells -quiet ${name}*]
+  if {[llength $made] != 1} {
+    error "split: insert_buffer made [llength $made] cells named ${name}*"
+  }
+  set cell [get_full_name [lindex $made 0]]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findInst $cell] getLocation] px py
+  return [list $cell $x $y [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+}
+
 proc split_slew_nets {block} {
   set share [expr {[env_var_exists_and_non_empty ROUTE_SPLIT_SHARE] ? $::env(ROUTE_SPLIT_SHARE) : 80}]
   set buffer [expr {[env_var_exists_and_non_empty ROUTE_SPLIT_BUFFER] ? $::env(ROUTE_SPLIT_BUFFER) : "BUFx6f_ASAP7_75t_L"}]
@@ -78,39 +116,18 @@ proc split_slew_nets {block} {
     set driver [lindex $drivers 0]
     set far {}
     set worst 0
-    set xs 0.0
-    set ys 0.0
     foreach load [get_pins -of_objects $net -filter "direction==input"] {
       set slew [pin_slew $load]
       if {$slew > $share / 100.0 * $limit} {
         lappend far $load
-        lassign [pin_centre $block $load] x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
       }
       set worst [expr {max($worst, $slew)}]
     }
     if {![llength $far]} {
       error "slew-split: net $name has no load over $share% of $limit"
     }
-    lassign [pin_centre $block $driver] dx dy
-    set cx [expr {$xs / [llength $far]}]
-    set cy [expr {$ys / [llength $far]}]
-    set x [expr {($dx + $cx) / 2.0}]
-    set y [expr {($dy + $cy) / 2.0}]
     incr split
-    set cell slewsplit${split}x
-    insert_buffer -buffer_cell $buffer -load_pins $far -location [list $x $y] \
-      -buffer_name $cell -net_name ${cell}_net
-    # insert_buffer may add a number to the names given
-    set made [get_cells -quiet ${cell}*]
-    if {[llength $made] != 1} {
-      error "slew-split: insert_buffer on $name made [llength $made] cells named ${cell}*"
-    }
-    set cell [get_full_name [lindex $made 0]]
-    set inst [$block findInst $cell]
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [$inst getLocation] px py
+    lassign [split_loads $block $driver $far $buffer slewsplit${split}x] cell x y px py
     set after 0
     foreach load [concat [get_pins -of_objects [get_nets -of_objects [get_pins $cell/Y]] -filter "direction==input"] \
         [get_pins -of_objects $net -filter "direction==input"]] {
@@ -118,7 +135,71 @@ proc split_slew_nets {block} {
     }
     puts [format "slew-split: %s (%s) worst %.1f ps against %s; %d loads to %s, asked at (%.2f, %.2f) um, placed at (%.2f, %.2f); worst now %.1f ps on placement parasitics" \
       $name [get_property [get_cells -of_objects $driver] ref_name] $worst $limit \
-      [llength $far] $cell $x $y [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] $after]
+      [llength $far] $cell $x $y $px $py $after]
+  }
+  return $split
+}
+
+# the nets with a long stage on the worst path of each endpoint under the
+# setup margin, split at the path's load. The paths are read whole before
+# any change, since a change to the netlist leaves them stale.
+proc split_setup_nets {block margin} {
+  set stage_limit [expr {[env_var_exists_and_non_empty ROUTE_SPLIT_STAGE] ? $::env(ROUTE_SPLIT_STAGE) : 100}]
+  set buffer [expr {[env_var_exists_and_non_empty ROUTE_SPLIT_SETUP_BUFFER] ? $::env(ROUTE_SPLIT_SETUP_BUFFER) : "BUFx4f_ASAP7_75t_SL"}]
+  if {[get_lib_cells */$buffer] eq ""} {
+    error "setup-split: no cell $buffer"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  set seen [dict create]
+  set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  puts "setup-split: [llength $ends] endpoints under $margin ps"
+  foreach end $ends {
+    set points [get_property $end points]
+    set end_name [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    for {set i 1} {$i + 1 < [llength $points]} {incr i} {
+      set before [get_property [lindex $points [expr {$i - 1}]] pin]
+      set driver [get_property [lindex $points $i] pin]
+      set load [get_property [lindex $points [expr {$i + 1}]] pin]
+      if {[$driver is_top_level_port] || [$load is_top_level_port] || [$before is_top_level_port] ||
+          [get_property $driver direction] ne "output" || [get_property $load direction] ne "input" ||
+          [$before instance] ne [$driver instance]} {
+        continue
+      }
+      set stage [expr {[get_property [lindex $points [expr {$i + 1}]] arrival] - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+      set net [get_full_name [get_nets -of_objects $driver]]
+      if {$stage <= $stage_limit || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      lappend found [list $net [get_full_name $driver] [get_full_name $load] $stage $end_name $slack]
+    }
+  }
+  set split 0
+  foreach entry $found {
+    lassign $entry name driver_name load_name stage end_name slack
+    set net [get_nets $name]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
+      puts "setup-split: $name left as it is (not a signal net, or dont-touch)"
+      continue
+    }
+    set driver [get_pins $driver_name]
+    # the path's load and the loads beside it
+    lassign [pin_centre $block [get_pins $load_name]] lx ly
+    set loads {}
+    foreach other [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [pin_centre $block $other] ox oy
+      if {hypot($ox - $lx, $oy - $ly) <= 10.0} {
+        lappend loads $other
+      }
+    }
+    incr split
+    lassign [split_loads $block $driver $loads $buffer setupsplit${split}x] cell x y px py
+    puts [format "setup-split: %s (%s) stage %.1f ps on the path to %s (%.2f ps); %d of %d loads to %s at (%.2f, %.2f) um" \
+      $name [get_property [get_cells -of_objects $driver] ref_name] $stage $end_name $slack \
+      [llength $loads] [expr {[llength [get_pins -of_objects $net -filter "direction==input"]] + [llength $loads] - 1}] $cell $px $py]
   }
   return $split
 }
