@@ -17,15 +17,18 @@
 # others.
 #
 # Setup is split the same way: on the worst path of each endpoint under
-# ROUTE_SETUP_MARGIN ps, a net whose stage (its driver's input to the
-# path's load) takes over ROUTE_SPLIT_STAGE ps (default 100) has the path's
-# load, and every load within 10 um of it, moved to a new buffer
-# (ROUTE_SPLIT_SETUP_BUFFER) midway. The resizer's setup repair on the
-# route is not used for this: on run 031's second-pass route it took the
-# worst endpoint from -0.565 to +5.3 ps by two resizes and two pin swaps on
-# placement parasitics, and the nets that it touched, routed again round
-# the held wires, left it at -34.18 ps, the two long stages of its path
-# (an OA211x2 into 13.3 fF, 151 ps, and an OR3x2, 128 ps) at 176 and 135 ps.
+# ROUTE_SETUP_MARGIN ps, a net whose wire capacitance is at least
+# ROUTE_SPLIT_WIRE fF (default 20) has the path's load, and every load
+# within 10 um of it, moved to a new buffer (ROUTE_SPLIT_SETUP_BUFFER)
+# midway. On run 031's second-pass route the worst path (-0.565 ps) ran
+# through three such wires of 22 to 33 fF from bank 0 to the intake, and
+# the cells at their ends took 77, 151 and 128 ps. The resizer's setup
+# repair on the route is not used for this: it took that endpoint to
+# +5.3 ps on placement parasitics by two resizes and two pin swaps, and the
+# nets that it touched, routed again round the held wires, left it at
+# -34.18 ps. A split by stage delay (over 100 ps from a cell's input to its
+# load) took the cell after the longest wire, not the wire, and left
+# -12.64 ps.
 
 # {pin limit slew} for each pin over the slew limit, from the timer's own
 # report; a line that does not read stops the stage
@@ -140,16 +143,16 @@ proc split_slew_nets {block} {
   return $split
 }
 
-# the nets with a long stage on the worst path of each endpoint under the
-# setup margin, split at the path's load. The paths are read whole before
-# any change, since a change to the netlist leaves them stale.
+# the long wires on the worst path of each endpoint under the setup margin,
+# split at the path's load. The paths are read whole before any change,
+# since a change to the netlist leaves them stale.
 proc split_setup_nets {block margin} {
-  set stage_limit [expr {[env_var_exists_and_non_empty ROUTE_SPLIT_STAGE] ? $::env(ROUTE_SPLIT_STAGE) : 100}]
+  set wire_limit [expr {[env_var_exists_and_non_empty ROUTE_SPLIT_WIRE] ? $::env(ROUTE_SPLIT_WIRE) : 20}]
   set buffer [expr {[env_var_exists_and_non_empty ROUTE_SPLIT_SETUP_BUFFER] ? $::env(ROUTE_SPLIT_SETUP_BUFFER) : "BUFx4f_ASAP7_75t_SL"}]
   if {[get_lib_cells */$buffer] eq ""} {
     error "setup-split: no cell $buffer"
   }
-  set dbu [$block getDbUnitsPerMicron]
+  set scene [sta::cmd_scene]
   set found {}
   set seen [dict create]
   set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
@@ -158,27 +161,26 @@ proc split_setup_nets {block margin} {
     set points [get_property $end points]
     set end_name [get_full_name [get_property $end endpoint]]
     set slack [get_property $end slack]
-    for {set i 1} {$i + 1 < [llength $points]} {incr i} {
-      set before [get_property [lindex $points [expr {$i - 1}]] pin]
+    for {set i 0} {$i + 1 < [llength $points]} {incr i} {
       set driver [get_property [lindex $points $i] pin]
       set load [get_property [lindex $points [expr {$i + 1}]] pin]
-      if {[$driver is_top_level_port] || [$load is_top_level_port] || [$before is_top_level_port] ||
-          [get_property $driver direction] ne "output" || [get_property $load direction] ne "input" ||
-          [$before instance] ne [$driver instance]} {
+      if {[$driver is_top_level_port] || [$load is_top_level_port] ||
+          [get_property $driver direction] ne "output" || [get_property $load direction] ne "input"} {
         continue
       }
-      set stage [expr {[get_property [lindex $points [expr {$i + 1}]] arrival] - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
-      set net [get_full_name [get_nets -of_objects $driver]]
-      if {$stage <= $stage_limit || [dict exists $seen $net]} {
+      set net [get_nets -of_objects $driver]
+      set name [get_full_name $net]
+      set wire [expr {[$net wire_capacitance $scene max] * 1e15}]
+      if {$wire < $wire_limit || [dict exists $seen $name]} {
         continue
       }
-      dict set seen $net 1
-      lappend found [list $net [get_full_name $driver] [get_full_name $load] $stage $end_name $slack]
+      dict set seen $name 1
+      lappend found [list $name [get_full_name $driver] [get_full_name $load] $wire $end_name $slack]
     }
   }
   set split 0
   foreach entry $found {
-    lassign $entry name driver_name load_name stage end_name slack
+    lassign $entry name driver_name load_name wire end_name slack
     set net [get_nets $name]
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
@@ -189,7 +191,8 @@ proc split_setup_nets {block margin} {
     # the path's load and the loads beside it
     lassign [pin_centre $block [get_pins $load_name]] lx ly
     set loads {}
-    foreach other [get_pins -of_objects $net -filter "direction==input"] {
+    set all [get_pins -of_objects $net -filter "direction==input"]
+    foreach other $all {
       lassign [pin_centre $block $other] ox oy
       if {hypot($ox - $lx, $oy - $ly) <= 10.0} {
         lappend loads $other
@@ -197,9 +200,9 @@ proc split_setup_nets {block margin} {
     }
     incr split
     lassign [split_loads $block $driver $loads $buffer setupsplit${split}x] cell x y px py
-    puts [format "setup-split: %s (%s) stage %.1f ps on the path to %s (%.2f ps); %d of %d loads to %s at (%.2f, %.2f) um" \
-      $name [get_property [get_cells -of_objects $driver] ref_name] $stage $end_name $slack \
-      [llength $loads] [expr {[llength [get_pins -of_objects $net -filter "direction==input"]] + [llength $loads] - 1}] $cell $px $py]
+    puts [format "setup-split: %s (%s) wire %.1f fF on the path to %s (%.2f ps); %d of %d loads to %s at (%.2f, %.2f) um" \
+      $name [get_property [get_cells -of_objects $driver] ref_name] $wire $end_name $slack \
+      [llength $loads] [llength $all] $cell $px $py]
   }
   return $split
 }
