@@ -126,18 +126,20 @@ $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
 # The closed route's last misses, on its extraction with the committed SDC
 # read as the sign-off reads it (route_save.tcl): load pins over the slew
 # limit are split off to a new buffer (slew_split.tcl; run 031 left the
-# same 22 pins on four nets after each closing pass), and so are the loads
-# at the end of long stages on paths under ROUTE_TOUCHUP_MARGIN ps; hold is
+# same 22 pins on four nets after each closing pass), a register whose
+# input is under ROUTE_TOUCHUP_MARGIN ps is clocked later through a delay
+# cell where its other sides allow it (route_skew.tcl), and hold is
 # repaired to its margin. Only the changed nets and their neighbours are
 # routed again, round the held wires of every other net; then the
 # threshold-voltage swap for setup and hold, and the timing on a last
-# extraction for the stamp. Without a setup repair, on run 031's
-# second-pass route, two endpoints stayed at -1.18 ps, where the swap kept
-# nothing; with the resizer's (slew_split.tcl says why) at -34.18 ps.
+# extraction for the stamp. On run 031's second-pass route (run 032)
+# without a setup repair two endpoints stayed at -1.18 ps, where the swap
+# kept nothing; with the resizer's setup repair the route left -34.18 ps,
+# and with the long wires split (wiresplit) -15.04 ps.
 ROUTE_TOUCHED = $(FLOW_RESULTS)/5_2_route.touched
 ROUTE_TOUCHUP_MARGIN ?= 5
 $(ROUTE_TOUCHED): | $(ROUTE_CLOSED)
-	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='split hold' ROUTE_ECO_DETAIL=held \
+	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='split skew hold' ROUTE_ECO_DETAIL=held \
 		ROUTE_SETUP_MARGIN=$(ROUTE_TOUCHUP_MARGIN)
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS='setup hold'

@@ -7,10 +7,12 @@
 # round the wires that stay. The route before the first repair is kept
 # as 5_2_route.pre_eco.odb. ROUTE_STAGE names another stage's route
 # (stepping B's 6_0_route).
-# ROUTE_ECO_REPAIRS names the repairs to run (design, split, setup, hold;
-# design, setup and hold unless set). split buffers the far loads of a net
-# whose loads miss the slew limit on the extraction, and splits the long
-# stages of paths under the setup margin (slew_split.tcl). The closing step of the flow runs design and hold only, after
+# ROUTE_ECO_REPAIRS names the repairs to run (design, split, wiresplit,
+# skew, setup, hold; design, setup and hold unless set). split buffers the
+# far loads of a net whose loads miss the slew limit on the extraction,
+# wiresplit the loads at the end of long wires on paths under the setup
+# margin (slew_split.tcl), and skew clocks a register whose input is under
+# the setup margin later through a delay cell (route_skew.tcl). The closing step of the flow runs design and hold only, after
 # the threshold-voltage swap has taken setup as far as it goes without new
 # wires, since every net that the setup repair tries loses its wires.
 # ROUTE_ECO_DETAIL names how the nets taken off are routed in detail: held
@@ -26,8 +28,8 @@ if {$detail ni {held none}} {
   error "route-eco: ROUTE_ECO_DETAIL takes held or none, not '$detail'"
 }
 foreach repair $repairs {
-  if {$repair ni {design split setup hold}} {
-    error "route-eco: ROUTE_ECO_REPAIRS takes design, split, setup and hold, not '$repair'"
+  if {$repair ni {design split wiresplit skew setup hold}} {
+    error "route-eco: ROUTE_ECO_REPAIRS takes design, split, wiresplit, skew, setup and hold, not '$repair'"
   }
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -35,6 +37,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/route_save.tcl
 source $flow_dir/hold_repair.tcl
 source $flow_dir/slew_split.tcl
+source $flow_dir/route_skew.tcl
 # The stage repairs as the global-route stage does and routes as the
 # detailed-route stage does, so the variables of neither are erased.
 
@@ -78,14 +81,19 @@ puts "route-eco: repairs $repairs"
 if {"design" in $repairs} {
   repair_design_helper
 }
+set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]
 if {"split" in $repairs} {
   puts "route-eco: [split_slew_nets $block] nets split for slew"
-  set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]
+}
+if {"wiresplit" in $repairs} {
   puts "route-eco: [split_setup_nets $block $setup_margin] nets split for setup"
   report_worst_slack -max
 }
+if {"skew" in $repairs} {
+  puts "route-eco: [skew_capture_flops $block $setup_margin] registers clocked later for setup"
+  report_worst_slack -max
+}
 if {"setup" in $repairs} {
-  set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]
   repair_timing_helper -setup -setup_margin $setup_margin -max_iterations 200 -repair_tns 100 -skip_last_gasp
 }
 if {"hold" in $repairs} {

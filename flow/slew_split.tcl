@@ -28,7 +28,9 @@
 # nets that it touched, routed again round the held wires, left it at
 # -34.18 ps. A split by stage delay (over 100 ps from a cell's input to its
 # load) took the cell after the longest wire, not the wire, and left
-# -12.64 ps.
+# -12.64 ps. This split (route-eco's wiresplit) left -15.04 ps: each new
+# buffer took 40 to 51 ps, more than the shorter wires gave back on the
+# rising path, so the touch-up does not run it (run 032).
 
 # {pin limit slew} for each pin over the slew limit, from the timer's own
 # report; a line that does not read stops the stage
