@@ -94,7 +94,7 @@ route-redo-b:
 	exit $$status
 
 # the base's touch-up (route-touchup, flow.mk) on the patch route, without
-# its setup repair, which would resize base cells: loads over the slew
+# its skew repair, since B keeps the base's clock tree: loads over the slew
 # limit split off to new buffers and hold repaired with new cells, on the
 # extraction with the committed SDC; the changed nets are
 # routed again round the held wires of the others
@@ -104,7 +104,6 @@ route-touchup-b:
 	@status=0; stem=6_0_route_eco_$$(( $$(ls $(FLOW_WORK_B)/logs/6_0_route_eco_*_repair.log 2>/dev/null | wc -l) + 1 )); \
 	$(call route_timing_b,$${stem}_before) || exit 1; \
 	$(ORFS_B) $(ROUTE_B) NUM_CORES=$(ROUTE_ECO_THREADS) ROUTE_ECO_REPAIRS='split hold' ROUTE_ECO_DETAIL=held \
-		ROUTE_SETUP_MARGIN=$(ROUTE_TOUCHUP_MARGIN) \
 		run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || status=1; \
 	test $$status = 0 || exit 1; \
 	grep -q "^route-eco: no net changed" $(FLOW_WORK_B)/logs/$${stem}_repair.log || \

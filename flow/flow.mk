@@ -135,7 +135,9 @@ $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
 # extraction for the stamp. On run 031's second-pass route (run 032)
 # without a setup repair two endpoints stayed at -1.18 ps, where the swap
 # kept nothing; with the resizer's setup repair the route left -34.18 ps,
-# and with the long wires split (wiresplit) -15.04 ps.
+# and with the long wires split (wiresplit) -15.04 ps; with the skew repair
+# +6.39 ps, the sign-off's figure too. That held route left 413 routing and
+# 167 DRC markers at sign-off, which its router does not count.
 ROUTE_TOUCHED = $(FLOW_RESULTS)/5_2_route.touched
 ROUTE_TOUCHUP_MARGIN ?= 5
 $(ROUTE_TOUCHED): | $(ROUTE_CLOSED)
