@@ -316,13 +316,20 @@ sign-off run that closes their class.
        better than the extraction (-39.0 ps). On run 028's closing route
        the flow read setup -24.29 ps and hold +5.26 ps at the fast corner,
        the sign-off -24.292 ps and +5.259 ps at FF. Run 029: the flow +0.94 and
-       +9.00 ps, the sign-off +0.936 ps at SS and +8.997 ps at FF.
-     - Runs 021 (record 023), 028 and 029
+       +9.00 ps, the sign-off +0.936 ps at SS and +8.997 ps at FF. Run
+       031's second-pass route: setup -0.56 ps in the flow, -0.565 ps at
+       sign-off; hold +8.94 ps in the flow against -1.677 ps at FF on
+       ``scan_in[6]``, since the flow's SDC, written at global route, kept
+       that tree's reference register for the port budgets; with the
+       committed SDC sourced on the route the flow read -1.80 ps. Run 032
+       (T5): the flow +6.39 and +8.68 ps, the sign-off +6.392 ps at SS and
+       +8.677 ps at FF.
+     - Runs 021 (record 023), 028, 029, 031 and 032
    * - C-10
      - Stepping B must fit the layout.
      - Five spare groups of 19 cells beside each bank's write control and
-       the arbiter (flow/spares.tcl); the ECO stage patches cones onto
-       them. B's merge takes the held row as read without an update, so the
+       the arbiter (flow/spares.tcl); the ECO stage takes their flops for
+       the new flops and places new gates beside their loads. B's merge takes the held row as read without an update, so the
        change sits at the ``held_uncorrectable`` registers, and the ECO
        stage gates them in place: 82 cells on synthesized netlists, against
        7,423 for the earlier gated way select, and 83 on a placed base
@@ -332,11 +339,17 @@ sign-off run that closes their class.
        route of 756 nets routed the whole block again (round 0: 1 h 12 min
        at 4 threads, 4,973 violations) and was stopped. The ECO now holds
        every net that keeps its wires as fixed shapes and routes only the
-       rest (run 027, on the closing step's route); it has not been run
-       again on a routed base.
+       rest (run 027, on the closing step's route). On run 031's
+       second-pass route, with the placement frozen, the patch's worst
+       path is one that only stepping B has: from ``update_valid`` through
+       the scrub's select, the NRU rule and the check-bit encoder to
+       ``merged_word``, launched about 110 to 125 ps after the merge's
+       registers are clocked; setup -53.35 ps on global-route parasitics
+       with new gates beside their loads, -79.36 ps on spare gates within
+       25 um. The patch route has not run on the block.
      - ``make eco-b-patch`` and ``make eco-cells`` on run 015's placed
-       base; ``flow/eco_cones.py`` on synthesized netlists; runs 025 and
-       027
+       base; ``flow/eco_cones.py`` on synthesized netlists; runs 025, 027
+       and 032
    * - C-11
      - README picture too large; mutant 109 not analysed; CI of 41 to 44
        minutes.
