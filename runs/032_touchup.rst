@@ -137,9 +137,17 @@ hold to the hundredth of a picosecond. The routing and DRC markers are the
 rule kinds that run 028's held route left: rules that the router checks
 only from the wires that it routes, between the touch-up's nets and held
 wires. The record run wrote its figures to ``runs/signoff.csv``; that file
-was not committed, since the layout fails. ``make check-floorplan``,
-``make slvt-share`` and ``make scan-shift`` on T5's final database: see
-below.
+was not committed, since the layout fails. On T5's final database
+``make check-floorplan``, ``make slvt-share`` (SLVT 8.3% of 95,168 cells;
+31.8% of the core outside the macros) and ``make scan-shift`` (eight
+chains, 84 and 2,546 to 2,547 flops, 268 s) passed.
+
+``make route-continue`` on T5's touched route, to let the router repair
+what it counts on the whole route, stopped before its first round on
+``DRT-0218`` (guides not connected to the design, for nets such as
+``_062237_`` and ``g_bank[2].u_bank.checked_word[118]``), and wrote
+nothing. How the held route's guides are left for a later route was not
+found in this run.
 
 Stepping B's patch stage on the same base
 -----------------------------------------
