@@ -129,20 +129,24 @@ $(ROUTE_CLOSED): | $(FLOW_RESULTS)/5_2_route.odb
 # same 22 pins on four nets after each closing pass), a register whose
 # input is under ROUTE_TOUCHUP_MARGIN ps is clocked later through a delay
 # cell where its other sides allow it (route_skew.tcl), and hold is
-# repaired to its margin. Only the changed nets and their neighbours are
-# routed again, round the held wires of every other net; then the
-# threshold-voltage swap for setup and hold, and the timing on a last
-# extraction for the stamp. On run 031's second-pass route (run 032)
-# without a setup repair two endpoints stayed at -1.18 ps, where the swap
-# kept nothing; with the resizer's setup repair the route left -34.18 ps,
-# and with the long wires split (wiresplit) -15.04 ps; with the skew repair
-# +6.39 ps, the sign-off's figure too. That held route left 413 routing and
-# 167 DRC markers at sign-off, which its router does not count.
+# repaired to its margin. The changed nets get a global route only, and the
+# whole block is then routed again in detail from its guides (make
+# route-redo), as in the closing step; then the threshold-voltage swap for
+# setup and hold, and the timing on a last extraction for the stamp.
+# On run 031's second-pass route (run 032), with the changed nets routed
+# round the held wires of the others: without a setup repair two endpoints
+# stayed at -1.18 ps, where the swap kept nothing; with the resizer's setup
+# repair the route left -34.18 ps, and with the long wires split
+# (wiresplit) -15.04 ps; with the skew repair at a 5 ps margin +6.39 ps,
+# the sign-off's figure too, but that held route left 413 routing and 167
+# DRC markers at sign-off, which its router does not count. The margin is
+# 15 ps, since the whole route moves slack by some picoseconds either way.
 ROUTE_TOUCHED = $(FLOW_RESULTS)/5_2_route.touched
-ROUTE_TOUCHUP_MARGIN ?= 5
+ROUTE_TOUCHUP_MARGIN ?= 15
 $(ROUTE_TOUCHED): | $(ROUTE_CLOSED)
-	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='split skew hold' ROUTE_ECO_DETAIL=held \
+	$(MAKE) --no-print-directory route-eco ROUTE_ECO_REPAIRS='split skew hold' ROUTE_ECO_DETAIL=none \
 		ROUTE_SETUP_MARGIN=$(ROUTE_TOUCHUP_MARGIN)
+	$(MAKE) --no-print-directory route-redo
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
 	$(MAKE) --no-print-directory route-vt ROUTE_VT_CHECKS='setup hold'
 	$(call route_clean,$(FLOW_RESULTS)/5_2_route.odb)
