@@ -298,8 +298,10 @@ sign-off run that closes their class.
        the deck found 373 markers in 3 rules (M2 and M3 corner-to-corner,
        M4 spacing), each within 0.5 um of one of the held route's
        violations (C-1). On run 029's whole route: 0 markers in the
-       deck's 152 windows.
-     - Runs 010, 021 (record 023), 028, 029
+       deck's 152 windows. Run 032's touch-up, routed round held wires,
+       left 167 markers of the same rules; run 033's touch-up, with the
+       whole block routed again from its guides, 0.
+     - Runs 010, 021 (record 023), 028, 029, 032, 033
    * - C-8
      - The sign-off's routing rule item was killed for memory beside CI.
      - On run 021's route the item ran to its end and passed, beside the
@@ -323,8 +325,9 @@ sign-off run that closes their class.
        that tree's reference register for the port budgets; with the
        committed SDC sourced on the route the flow read -1.80 ps. Run 032
        (T5): the flow +6.39 and +8.68 ps, the sign-off +6.392 ps at SS and
-       +8.677 ps at FF.
-     - Runs 021 (record 023), 028, 029, 031 and 032
+       +8.677 ps at FF. Run 033: the flow +7.59 and +7.10 ps, the
+       sign-off +7.587 ps at SS and +7.098 ps at FF.
+     - Runs 021 (record 023), 028, 029, 031, 032 and 033
    * - C-10
      - Stepping B must fit the layout.
      - Five spare groups of 19 cells beside each bank's write control and

@@ -42,3 +42,4 @@ run,commit,work folder,stage,victim depth,synthesis cells,placed cells,utilizati
 030,82e7f3d (make signoff on a clean clone),sf_slice (clone),detailed route and closing step to the whole route,16,80041,,,-21.57,-220,22,0,chain repeats runs 024 and 025 to the detailed route on a third machine; swap ends by itself at -21.57 ps; repair 387 cells; whole route stopped by hand before its first round; chain takes about 8 h to the base sign-off on this machine
 031,9362902 (make signoff on a clean clone),sf_slice (clone),whole chain to sign-off with the first detailed route cut to round 0,16,80142,95057,53.9,-8.95,-111,25,0,first make signoff from a clean clone to the verdict (3 h 53 min): SIGNOFF FAIL 26 passed on setup -8.95 ps slew at 21 pins hold -0.94 ps at scan_in[6] and the record; one closing pass from a round-0 route leaves the repair short of its target; a second closing pass tried
 032,f6ea7b2 (touch-up T5 on a copy of run 031's second-pass closed route),relA (clone),touch-up to sign-off,16,80126,95168,53.9,6.39,0,0,,committed touch-up (slew split; skew at 17 registers; hold) meets setup +6.39 ps and hold +8.68 ps with no slew miss at sign-off; its held route leaves 413 routing and 167 DRC markers; the resizer's setup repair (-34.18 ps) and wire splits (-12.64 and -15.04 ps) rejected
+033,e7b5100 (touch-up with the whole route from the guides on a copy of run 031's second-pass closed route),relC (clone),touch-up to sign-off,16,80126,95294,53.9,7.59,0,0,,SIGNOFF PASS 28 passed: setup +7.587 ps and hold +7.098 ps at sign-off; 104 registers skewed at a 15 ps margin; 70 hold cells; whole route 0 violations in eight rounds (50 min 41 s); record renewed
