@@ -98,7 +98,12 @@ sign-off's setup and hold to the hundredth of a picosecond. The clock slew
 at TT is 0.34 ps under its limit (run 032's T5: 58.17 ps at the same pin).
 On the final database ``make check-floorplan`` (every item), ``make
 slvt-share`` (SLVT 8.3% of 95,294 cells, 31.9% of the core outside the
-macros) passed. Picture: ``runs/033_layout.png`` (the final layout,
+macros), ``make scan-shift`` (chains of 84 and 2,546 to 2,547 flops, 341
+s) and ``scripts/four_state.sh`` (``XCHECK PASS``) passed (11:23 to
+11:31), and ``make views REV=a`` wrote the hand-off views (11:21 to 11:30;
+clock-to-output of ``lk_rsp_valid`` at the smallest load 866.3, 660.0 and
+539.7 ps in the SS, TT and FF Liberty views, each written in a session of
+its own). Picture: ``runs/033_layout.png`` (the final layout,
 ``make layout-picture LAYOUT_STAGE=6_final``).
 
 From the closed route to the sign-off's verdict took 1 h 51 min. The
