@@ -95,17 +95,24 @@ route-redo-b:
 
 # the base's touch-up (route-touchup, flow.mk) on the patch route, without
 # its skew repair, since B keeps the base's clock tree: loads over the slew
-# limit split off to new buffers and hold repaired with new cells, on the
-# extraction with the committed SDC; the changed nets get a global route
-# only, and where any net was left without wires the whole block is routed
-# again from its guides (make route-redo-b), since a route round held wires
-# leaves violations that its router does not count (run 032)
+# limit split off to new buffers and hold under ROUTE_TOUCHUP_HOLD_MARGIN_B
+# ps repaired with new cells, on the extraction with the committed SDC; the
+# changed nets get a global route only, and where any net was left without
+# wires the whole block is routed again from its guides (make
+# route-redo-b), since a route round held wires leaves violations that its
+# router does not count (run 032). The hold target is 0, not the flow's
+# HOLD_SLACK_MARGIN: in run 034 the patch route read hold +7.15 ps after
+# its swap, and a repair of 20 endpoints to the 10 ps margin would have
+# cost a whole route (about an hour) for no miss; the flow's extraction
+# read the sign-off's hold to the hundredth in runs 032 and 033.
+ROUTE_TOUCHUP_HOLD_MARGIN_B ?= 0
 .PHONY: route-touchup-b
 route-touchup-b:
 	@test -f $(FLOW_RESULTS_B)/6_0_route.odb || { echo "route-touchup-b: no $(FLOW_RESULTS_B)/6_0_route.odb" >&2; exit 1; }
 	@stem=6_0_route_eco_$$(( $$(ls $(FLOW_WORK_B)/logs/6_0_route_eco_*_repair.log 2>/dev/null | wc -l) + 1 )); \
 	$(call route_timing_b,$${stem}_before) || exit 1; \
 	$(ORFS_B) $(ROUTE_B) NUM_CORES=$(ROUTE_ECO_THREADS) ROUTE_ECO_REPAIRS='split hold' ROUTE_ECO_DETAIL=none \
+		HOLD_SLACK_MARGIN=$(ROUTE_TOUCHUP_HOLD_MARGIN_B) \
 		run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$${stem}_repair || exit 1; \
 	open=$$(sed -n 's/^route-eco: no detailed route, \([0-9]*\) nets without wires.*/\1/p' $(FLOW_WORK_B)/logs/$${stem}_repair.log); \
 	test -n "$$open" || { echo "route-touchup-b: no count of nets without wires in $${stem}_repair.log" >&2; exit 1; }; \
