@@ -183,7 +183,9 @@ proc changed_nets {block before} {
 proc unwired_nets {block} {
   set nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
+    # a net of one pin (a cell left driving nothing) needs no wire
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+        && [$net getITermCount] + [$net getBTermCount] > 1} {
       lappend nets [$net getName]
     }
   }
