@@ -349,10 +349,15 @@ sign-off run that closes their class.
        ``merged_word``, launched about 110 to 125 ps after the merge's
        registers are clocked; setup -53.35 ps on global-route parasitics
        with new gates beside their loads, -79.36 ps on spare gates within
-       25 um. The patch route has not run on the block.
+       25 um. On run 033's final database (run 034) the whole patch route
+       and the swap took B to setup +2.71 ps and hold +7.15 ps at sign-off,
+       with 69 cells added and 80 resized (149 of 300), routing, DRC and
+       LVS clean; the layout fails on the function of
+       ``u_regs.access_rdata[0]`` (equivalence, RTL and gate-level
+       simulation), which the ECO stage's own comparison did not see.
      - ``make eco-b-patch`` and ``make eco-cells`` on run 015's placed
-       base; ``flow/eco_cones.py`` on synthesized netlists; runs 025, 027
-       and 032
+       base; ``flow/eco_cones.py`` on synthesized netlists; runs 025, 027,
+       032 and 034
    * - C-11
      - README picture too large; mutant 109 not analysed; CI of 41 to 44
        minutes.

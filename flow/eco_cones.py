@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Patch of a laid-out netlist towards a new synthesis of changed RTL.
 
-Both netlists are simulated on the same 4,096 random patterns, keyed by
-register, macro and port names, so equal words stand for equal functions.
+Both netlists are simulated on the same 4,096 patterns, half uniform random
+and half with vectors at small values (Model.leaf_word), keyed by register,
+macro and port names, so equal words stand for equal functions.
 The comparison is a simulation, not a proof.
 """
 
@@ -17,6 +18,12 @@ from collections import Counter, defaultdict
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+# patterns that are uniform random; in the others vectors take small values
+# or their complements (Model.leaf_word)
+UNIFORM = 2048
+SMALL = 64
+# a vector bit: the name up to its last index, and the index
+VECTOR_BIT = re.compile(r"^(.*?)\\?\[(\d+)\\?\][^\[\]]*$")
 
 # cells for gating a base net in place
 GATES = ["AND2x2_ASAP7_75t_R", "NAND2x2_ASAP7_75t_R", "OR2x2_ASAP7_75t_R", "NOR2x2_ASAP7_75t_R"]
@@ -118,6 +125,7 @@ class Model:
 
     def __init__(self, netlist, library, seed):
         self.seed = seed
+        self.vectors = {}
         self.gates = {}
         self.driver = {}
         self.loads = defaultdict(list)
@@ -175,8 +183,35 @@ class Model:
         self.simulate()
 
     def leaf_word(self, key):
+        """Patterns 0 to UNIFORM - 1 are uniform random. In the rest, each bit
+        of a vector (a register or port name with an index) takes the bit of
+        a small value (below SMALL) or of its complement, drawn for the whole
+        vector in each pattern, so that decodes of a vector against a
+        constant, such as a register address, are true on some patterns.
+        With uniform patterns alone a 12-bit address decode is true on about
+        one pattern in 4,096, and stepping B's patch of run 034 took a base
+        net that differs from the new one only at register addresses 0x008
+        and above, where the sign-off's equivalence check found it."""
         digest = hashlib.shake_256(("%d:%s" % (self.seed, key)).encode()).digest(WIDTH // 8)
-        return int.from_bytes(digest, "little")
+        word = int.from_bytes(digest, "little")
+        match = VECTOR_BIT.match(key)
+        if match is None:
+            return word
+        values = self.vector_values(match.group(1))
+        index = int(match.group(2))
+        structured = 0
+        for pattern, (value, inverted) in enumerate(values):
+            if ((value >> index) & 1) ^ inverted:
+                structured |= 1 << pattern
+        return (word & ((1 << UNIFORM) - 1)) | (structured << UNIFORM)
+
+    def vector_values(self, stem):
+        cached = self.vectors.get(stem)
+        if cached is None:
+            digest = hashlib.shake_256(("%d:vector:%s" % (self.seed, stem)).encode()).digest(2 * (WIDTH - UNIFORM))
+            cached = [(digest[2 * i] % SMALL, digest[2 * i + 1] & 1) for i in range(WIDTH - UNIFORM)]
+            self.vectors[stem] = cached
+        return cached
 
     def evaluate(self, name, pin):
         gate = self.gates[name]
