@@ -354,7 +354,10 @@ sign-off run that closes their class.
        with 69 cells added and 80 resized (149 of 300), routing, DRC and
        LVS clean; the layout fails on the function of
        ``u_regs.access_rdata[0]`` (equivalence, RTL and gate-level
-       simulation), which the ECO stage's own comparison did not see.
+       simulation), which the ECO stage's own comparison on uniform
+       patterns did not see; with half of its patterns holding vectors at
+       small values (89c9e5f) it finds that fault, and the ECO stage's new
+       patch passes it (not yet routed).
      - ``make eco-b-patch`` and ``make eco-cells`` on run 015's placed
        base; ``flow/eco_cones.py`` on synthesized netlists; runs 025, 027,
        032 and 034

@@ -131,12 +131,28 @@ limits on B's layout. Two faults remain:
   whose input the ECO builds from 20 cells copied from B's synthesis
   (``eco_b_cell_50`` to ``eco_b_cell_61``; ID bit 0 is the one change of
   that register between the steppings). The ECO stage's own comparison
-  (``eco_cones.py compare`` on 4,096 random patterns, seed 2) called the
-  patched netlist equal to B's synthesis at all 20,483 endpoints, and so did
-  the same comparison on a dump of B's final database; a trial with
-  weighted random patterns (leaf probabilities from 1/16 to 15/16 in groups
-  of 128 patterns, not committed) also read 0 differences. The cause lies
-  where that simulation model and the real cells part, and was not found in
-  this run. Stepping B is not signed off.
+  (``eco_cones.py compare`` on 4,096 uniform random patterns, seed 2)
+  called the patched netlist equal to B's synthesis at all 20,483
+  endpoints, and so did the same comparison on a dump of B's final
+  database. The cause, read by a scratch proof: the input cone of that
+  register on B's final netlist reads 24 registers, and B's synthesis 29
+  (``init_done``, ``ack_logged``, ``ecc_logged``, ``inject_armed`` and
+  counter 7's bit 0 are missing); a SAT miter of the two cones in Yosys
+  failed with ``command_addr`` = 0x00C, ``execute`` 1, ``command_write``
+  0 and ``inject_armed`` 0, where the final cone gives 1 and B's 0. The
+  copy took base nets whose words matched B's on every pattern, since a
+  12-bit address decode is true on about one uniform pattern in 4,096. A
+  trial with leaf weights drawn per leaf (not committed) also read 0
+  differences. The comparison of 89c9e5f draws half of its patterns
+  with each vector at a small value or its complement; on the same dump
+  of B's final database it reads ``1 differ: u_regs.access_rdata[0]``.
+  With it, the ECO stage (``make eco-b-patch`` in a scratch build folder on
+  the same base, 13:58 to 14:06) built another cone for that register (64
+  cells added in place of 61; 444 nets routed globally, -59.14 ps on
+  global-route parasitics as before), its comparison read ``0 differ``,
+  and a scratch SAT miter in Yosys proved the cones of
+  ``u_regs.access_rdata[0]`` and of banks 0 and 3's ``held_corrected``
+  equal to B's synthesis. The patch route, closing and sign-off of that
+  patch have not run. Stepping B is not signed off.
 
-``make views REV=b`` ran after the sign-off on the failing layout: VIEWS_B.
+``make views REV=b`` ran after the sign-off on the failing layout: the abstract, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes and GDS (13:52 to 13:59); they are of a layout that fails.
