@@ -77,9 +77,10 @@ margin) and the stamp's extraction read setup +2.71 ps and hold +7.15 ps
 since ``flow/route_save.tcl``, one of its inputs, had changed with
 828ced6; it was stopped before it wrote anything, and the ECO stage's
 database was given a new date (``touch``) so that ``make eco-b`` went on
-from the closed patch route. The change counts nets without wires only;
-the ECO stage of 828ced6 would store a count of 462 in place of 463 in
-its database, with the same cells and guides.
+from the closed patch route. The change touches only the count of nets
+without wires: the ECO stage of 828ced6 would leave the one-pin net out of
+the count that it stores, with the same cells and guides (read in the
+code, not run).
 
 Fill, final report, GDS and ``make eco-cells`` ended at 13:32
 (``eco_cells: 69 added, 0 moved, 80 resized, 0 removed, 4 spares renamed``;
