@@ -151,9 +151,10 @@ limits on B's layout. Two faults remain:
   the same base, 13:58 to 14:06) built another cone for that register (64
   cells added in place of 61; 444 nets routed globally, -59.14 ps on
   global-route parasitics as before), its comparison read ``0 differ``,
-  and a scratch SAT miter in Yosys proved the cones of
-  ``u_regs.access_rdata[0]`` and of banks 0 and 3's ``held_corrected``
-  equal to B's synthesis. The patch route, closing and sign-off of that
+  and a scratch SAT miter in Yosys proved the cones of the patch's five
+  rectified endpoints (``u_regs.access_rdata[0]`` and the four banks'
+  ``held_corrected``) equal to B's synthesis; the cones behind the
+  register gating were not proved there. The patch route, closing and sign-off of that
   patch have not run. Stepping B is not signed off.
 
 ``make views REV=b`` ran after the sign-off on the failing layout: the abstract, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes and GDS (13:52 to 13:59); they are of a layout that fails.
