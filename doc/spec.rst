@@ -827,14 +827,20 @@ Stepping B is built by a script on the base database. Its RTL and testbench
 changes are kept as patches in ``eco/``, which ``make stepping-b-rtl``
 applies to a copy of the frozen sources in ``build/stepping_b``, and
 ``eco/design_b.json`` names the patched copy. The script places new cells
-only, leaves every base cell in its place and size (a base cell left driving
-nothing stays), and keeps the base's clock wires as fixed wires while it
-routes the signal nets again. It is signed off by ``signoff/sf_slice_b.toml``
-with the same limits, a frozen table against the base's final database
-(ports, pins, outline, clock tree and placement, the new flops excepted, and
-the V7 to M9 layers, which hold only the power grid, since no net is routed
-above M7) and a goal of at most 300 cells
-added or moved.
+and moves no base cell (a base cell left driving nothing stays). It changes
+base cells in two ways only: a new flop is built from the spare scan flop
+nearest its bank, which keeps its place, clock pin and chain position and
+takes the new register's name; and the timing repairs on the patch may give
+a base cell another drive strength where the wider cell fits at its place
+(else it is set back), or another threshold voltage. Each resized base cell
+counts in the 300, as ``make eco-cells`` counts it. The script keeps the
+base's clock wires as fixed wires while it routes the signal nets again. It
+is signed off by ``signoff/sf_slice_b.toml`` with the same limits, a frozen
+table against the base's final database (ports, pins, outline, clock tree
+and placement, excepting the new flops and, by name, the spare flops that
+the ECO takes; and the V7 to M9 layers, which hold only the power grid,
+since no net is routed above M7) and a goal of at most 300 cells added or
+moved.
 
 Five spare groups are placed after global placement, one beside each bank's
 write control (its write-next-cycle and macro-write registers and its merge
