@@ -146,6 +146,18 @@ eco-cells:
 	ECO_CELLS_REPORT=$(FLOW_WORK_B)/reports/eco_cells.txt \
 		openroad -exit -no_init -no_splash -threads 1 scripts/eco_cells.tcl
 
+# Stand-in for the sign-off's equivalence check where it leaves the banks'
+# SEC-DED cones undecided: a proof of those registers' next states, B's final
+# netlist against B's synthesis, with scan_en held low (scripts/prove_registers.py).
+PROVE_B_PATTERNS ?= g_bank[*].u_bank.checked_word[*]* g_bank[*].u_bank.merged_word[*]* \
+	g_bank[*].u_bank.checked_corrected[*]* g_bank[*].u_bank.checked_uncorrectable[*]*
+PROVE_B_GATE ?= $(FLOW_RESULTS_B)/6_final.v
+.PHONY: prove-b-registers
+prove-b-registers:
+	python3 scripts/prove_registers.py --gold $(FLOW_RESULTS_B)/1_2_yosys.v --gate $(PROVE_B_GATE) \
+		$(foreach pattern,$(PROVE_B_PATTERNS),--pattern '$(pattern)') --hold scan_en=0 \
+		--work $(FLOW_WORK_B)/prove_registers
+
 # hand-off views of a revision: REV=a is the base, REV=b stepping B
 REV ?= a
 VIEW_RESULTS = $(if $(filter b,$(REV)),$(FLOW_RESULTS_B),$(FLOW_RESULTS))
