@@ -152,11 +152,12 @@ eco-cells:
 PROVE_B_PATTERNS ?= g_bank[*].u_bank.checked_word[*]* g_bank[*].u_bank.merged_word[*]* \
 	g_bank[*].u_bank.checked_corrected[*]* g_bank[*].u_bank.checked_uncorrectable[*]*
 PROVE_B_GATE ?= $(FLOW_RESULTS_B)/6_final.v
+PROVE_B_WORK ?= $(FLOW_WORK_B)/prove_registers
 .PHONY: prove-b-registers
 prove-b-registers:
 	python3 scripts/prove_registers.py --gold $(FLOW_RESULTS_B)/1_2_yosys.v --gate $(PROVE_B_GATE) \
 		$(foreach pattern,$(PROVE_B_PATTERNS),--pattern '$(pattern)') --hold scan_en=0 \
-		--work $(FLOW_WORK_B)/prove_registers
+		--work $(PROVE_B_WORK)
 
 # hand-off views of a revision: REV=a is the base, REV=b stepping B
 REV ?= a
