@@ -51,7 +51,9 @@ include flow/eco.mk
 
 # the whole sign-off from a clean checkout: the flow to GDS, the command,
 # the project's own scripts on the final database, then stepping B's ECO on
-# that database and its sign-off, and the hand-off views of both revisions.
+# that database, its sign-off and the stand-in proof of what that sign-off
+# leaves undecided (make prove-b-registers), and the hand-off views of both
+# revisions.
 # Each step runs even when one before it failed (B's ECO only where the base
 # has its GDS), and the target fails if any did.
 signoff: | $(FLOW_RESULTS)/6_final.gds
@@ -64,6 +66,7 @@ signoff: | $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views REV=a || status=1; \
 	if $(MAKE) --no-print-directory eco-b ECO_BASE=$(FLOW_RESULTS)/6_final.odb; then \
 		signoff run $(SIGNOFF_CONFIG_B) --out build/signoff/full_b || status=1; \
+		$(MAKE) --no-print-directory prove-b-registers || status=1; \
 		$(MAKE) --no-print-directory views REV=b || status=1; \
 	else status=1; fi; \
 	exit $$status

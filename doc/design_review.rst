@@ -356,11 +356,17 @@ sign-off run that closes their class.
        ``u_regs.access_rdata[0]`` (equivalence, RTL and gate-level
        simulation), which the ECO stage's own comparison on uniform
        patterns did not see; with half of its patterns holding vectors at
-       small values (89c9e5f) it finds that fault, and the ECO stage's new
-       patch passes it (not yet routed).
+       small values (89c9e5f) it finds that fault. Run 035, the same base
+       with that comparison: 72 cells added and 81 resized (153 of 300 by
+       ``make eco-cells``; the sign-off's goal reads 76), setup +0.52 ps
+       and hold +7.63 ps at sign-off, and every check passes but the
+       equivalence proof, which leaves 58 registers of the banks' SEC-DED
+       cones undecided (``SIGNOFF OPEN``, a ``tool:`` row); ``make
+       prove-b-registers`` proves those cones' 4,160 registers in their
+       place.
      - ``make eco-b-patch`` and ``make eco-cells`` on run 015's placed
        base; ``flow/eco_cones.py`` on synthesized netlists; runs 025, 027,
-       032 and 034
+       032, 034 and 035
    * - C-11
      - README picture too large; mutant 109 not analysed; CI of 41 to 44
        minutes.

@@ -44,3 +44,4 @@ run,commit,work folder,stage,victim depth,synthesis cells,placed cells,utilizati
 032,f6ea7b2 (touch-up T5 on a copy of run 031's second-pass closed route),relA (clone),touch-up to sign-off,16,80126,95168,53.9,6.39,0,0,,committed touch-up (slew split; skew at 17 registers; hold) meets setup +6.39 ps and hold +8.68 ps with no slew miss at sign-off; its held route leaves 413 routing and 167 DRC markers; the resizer's setup repair (-34.18 ps) and wire splits (-12.64 and -15.04 ps) rejected
 033,e7b5100 (touch-up with the whole route from the guides on a copy of run 031's second-pass closed route),relC (clone),touch-up to sign-off,16,80126,95294,53.9,7.59,0,0,,SIGNOFF PASS 28 passed: setup +7.587 ps and hold +7.098 ps at sign-off; 104 registers skewed at a 15 ps margin; 70 hold cells; whole route 0 violations in eight rounds (50 min 41 s); record renewed
 034,102cf7c to abf60fa (make eco-b on run 033's final database),relC (clone),stepping B ECO to sign-off,16,79685,95363,53.9,2.71,0,0,,SIGNOFF FAIL sf_slice_b 23 passed: timing routing DRC LVS and ECO cell count (149 of 300) met; access_rdata[0] wrong on the final netlist (equiv rtl gatesim power ir) though the ECO stage's simulation compare passed; renamed spares under frozen now excepted; B's touch-up hold target 0 and one-pin nets not counted as unwired; ECO compare patterns with vectors at small values (89c9e5f) find the fault and pass a new patch proved equal in a scratch SAT miter
+035,0c3d369 to 74360d6 (make eco-b on run 033's final database with the ECO comparison of 89c9e5f),relC (clone),stepping B ECO to sign-off,16,79685,95366,53.9,0.52,0,0,,SIGNOFF OPEN sf_slice_b 29 passed: function timing routing DRC LVS power IR frozen (4 named spares) and ECO cells (153 of 300; goal 76) met; equiv leaves 58 SEC-DED registers undecided at its conflict limit (tool: pending row); make prove-b-registers proves all 4160 such registers; setup +0.52 ps
