@@ -159,6 +159,16 @@ prove-b-registers:
 		$(foreach pattern,$(PROVE_B_PATTERNS),--pattern '$(pattern)') --hold scan_en=0 \
 		--work $(PROVE_B_WORK)
 
+# the picture of stepping B's final layout, as layout-picture draws the
+# base's; it builds nothing, so that B's stages are not made again through
+# the base's rules
+.PHONY: layout-picture-b
+layout-picture-b:
+	@test -f $(FLOW_RESULTS_B)/6_final.odb || { echo "layout-picture-b: no $(FLOW_RESULTS_B)/6_final.odb"; exit 1; }
+	QT_QPA_PLATFORM=offscreen LAYOUT_STAGE=6_final LAYOUT_SDC=6_0_route.sdc $(ORFS_B) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
+		RUN_LOG_NAME_STEM=6_final_layout_picture OPENROAD_CMD='openroad -gui -exit -no_init -threads 2'
+
 # hand-off views of a revision: REV=a is the base, REV=b stepping B
 REV ?= a
 VIEW_RESULTS = $(if $(filter b,$(REV)),$(FLOW_RESULTS_B),$(FLOW_RESULTS))

@@ -1,6 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "6_final"}]
-load_design $stage.odb $stage.sdc
+# stepping B's final stage writes no SDC of its own; LAYOUT_SDC names the one
+# to load (the picture does not depend on it)
+set sdc [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$stage.sdc"}]
+load_design $stage.odb $sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
