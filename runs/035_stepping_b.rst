@@ -154,5 +154,7 @@ stage writes none). A first try without ``-o`` let make rebuild B's
 and began the tree in B's build folder (17:51 to 18:05) before its
 time-out stopped it; those new stage files were deleted, and B's results
 that the sign-off reads (``6_final.odb``, ``6_final.v``, ``6_final.gds``,
-``1_2_yosys.v``) kept their dates of 17:15 to 17:20 and 09:33. The
-picture target does not yet serve stepping B's build folder.
+``1_2_yosys.v``) kept their dates of 17:15 to 17:20 and 09:33. ``make
+layout-picture-b`` (73a7445) now draws B's final layout from its build
+folder and builds nothing; on this layout it wrote a picture identical to
+the committed one, byte for byte (19:15).
