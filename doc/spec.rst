@@ -827,8 +827,9 @@ Stepping B is built by a script on the base database. Its RTL and testbench
 changes are kept as patches in ``eco/``, which ``make stepping-b-rtl``
 applies to a copy of the frozen sources in ``build/stepping_b``, and
 ``eco/design_b.json`` names the patched copy. The script places new cells
-and moves no base cell (a base cell left driving nothing stays). It changes
-base cells in two ways only: a new flop is built from the spare scan flop
+and moves no base cell (a base cell left driving nothing stays). Besides
+connecting base pins to the patch's nets, it changes base cells in two
+ways: a new flop is built from the spare scan flop
 nearest its bank, which keeps its place, clock pin and chain position and
 takes the new register's name; and the timing repairs on the patch may give
 a base cell another drive strength where the wider cell fits at its place
