@@ -46,6 +46,7 @@ bench-b-on-a: stepping-b-rtl
 mutants-b: stepping-b-rtl
 	signoff run $(SIGNOFF_CONFIG_B) --only mutants --out build/signoff/b_mutants
 
+include flow/coders.mk
 include flow/flow.mk
 include flow/eco.mk
 

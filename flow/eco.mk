@@ -35,9 +35,12 @@ $(STEPPING_B_STAMP): $(wildcard $(CURDIR)/eco/*.patch $(CURDIR)/rtl/* $(CURDIR)/
 	$(MAKE) --no-print-directory stepping-b-rtl
 	touch $@
 
-$(FLOW_RESULTS_B)/1_synth.odb: $(STEPPING_B_STAMP)
+# With the coders apart (flow/coders.mk), B takes the netlists made from the
+# tree's rtl/, which B's patches leave as they are.
+$(FLOW_RESULTS_B)/1_synth.odb: $(STEPPING_B_STAMP) | $(SYNTH_NEEDS)
 	mkdir -p $(FLOW_WORK_B)
-	$(ORFS_B) do-yosys-canonicalize do-yosys do-1_synth
+	$(if $(SYNTH_NEEDS),for m in $(CODERS); do cmp rtl/$$m.sv $(STEPPING_B_DIR)/rtl/$$m.sv || exit 1; done)
+	$(call synth_stepping,$(ORFS_B),$(FLOW_RESULTS_B),$(FLOW_WORK_B)/logs)
 
 synth-b: $(FLOW_RESULTS_B)/1_synth.odb
 

@@ -48,9 +48,9 @@ route_clean = CHECK_ODB=$(1) openroad -exit -no_init -no_splash -threads 1 flow/
 
 # each stage starts from the saved database of the stage before, and builds
 # that first only where it is missing
-$(FLOW_RESULTS)/1_synth.odb:
+$(FLOW_RESULTS)/1_synth.odb: | $(SYNTH_NEEDS)
 	mkdir -p $(FLOW_WORK)
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call synth_stepping,$(ORFS),$(FLOW_RESULTS),$(FLOW_WORK)/logs)
 
 $(FLOW_RESULTS)/2_floorplan.odb: | $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS) do-floorplan
@@ -171,9 +171,9 @@ $(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/6_final.odb
 	$(call route_clean,$(FLOW_RESULTS)/6_final.odb)
 	$(ORFS) do-gds
 
-synth:
+synth: | $(SYNTH_NEEDS)
 	mkdir -p $(FLOW_WORK)
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call synth_stepping,$(ORFS),$(FLOW_RESULTS),$(FLOW_WORK)/logs)
 
 outline: | $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl
