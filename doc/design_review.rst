@@ -363,10 +363,15 @@ sign-off run that closes their class.
        equivalence proof, which leaves 58 registers of the banks' SEC-DED
        cones undecided (``SIGNOFF OPEN``, a ``tool:`` row); ``make
        prove-b-registers`` proves those cones' 4,160 registers in their
-       place.
+       place. The cause is the coders' XOR trees, which each synthesis of
+       the whole block groups differently; with the coders synthesized
+       apart (``CODERS_APART=1``) both steppings hold the same coder cells,
+       and on run 036's placed base the ECO stage's netlist passed the
+       sign-off's equivalence item in 36 s, and that base signed off
+       (``SIGNOFF PASS``); stepping B has not yet been laid out on it.
      - ``make eco-b-patch`` and ``make eco-cells`` on run 015's placed
        base; ``flow/eco_cones.py`` on synthesized netlists; runs 025, 027,
-       032, 034 and 035
+       032, 034, 035 and 036
    * - C-11
      - README picture too large; mutant 109 not analysed; CI of 41 to 44
        minutes.

@@ -45,3 +45,4 @@ run,commit,work folder,stage,victim depth,synthesis cells,placed cells,utilizati
 033,e7b5100 (touch-up with the whole route from the guides on a copy of run 031's second-pass closed route),relC (clone),touch-up to sign-off,16,80126,95294,53.9,7.59,0,0,,SIGNOFF PASS 28 passed: setup +7.587 ps and hold +7.098 ps at sign-off; 104 registers skewed at a 15 ps margin; 70 hold cells; whole route 0 violations in eight rounds (50 min 41 s); record renewed
 034,102cf7c to abf60fa (make eco-b on run 033's final database),relC (clone),stepping B ECO to sign-off,16,79685,95363,53.9,2.71,0,0,,SIGNOFF FAIL sf_slice_b 23 passed: timing routing DRC LVS and ECO cell count (149 of 300) met; access_rdata[0] wrong on the final netlist (equiv rtl gatesim power ir) though the ECO stage's simulation compare passed; renamed spares under frozen now excepted; B's touch-up hold target 0 and one-pin nets not counted as unwired; ECO compare patterns with vectors at small values (89c9e5f) find the fault and pass a new patch proved equal in a scratch SAT miter
 035,0c3d369 to 74360d6 (make eco-b on run 033's final database with the ECO comparison of 89c9e5f),relC (clone),stepping B ECO to sign-off,16,79685,95366,53.9,0.52,0,0,,SIGNOFF OPEN sf_slice_b 29 passed: function timing routing DRC LVS power IR frozen (4 named spares) and ECO cells (153 of 300; goal 76) met; equiv leaves 58 SEC-DED registers undecided at its conflict limit (tool: pending row); make prove-b-registers proves all 4160 such registers; setup +0.52 ps
+036,afb4242 (the make CODERS_APART=1 chain on a clean clone; its sign-off run by hand with --record),rel036 (clone),whole chain with the SEC-DED coders synthesized apart to sign-off,16,81929,,,2.07,0,0,,SIGNOFF PASS sf_slice 28 passed with --record (figures not committed; the default synthesis stays run 033's): setup +2.07 ps hold +0.90 ps; closing step ended after one pass at +0.10 ps; on the placed base B's ECO netlist passed the sign-off's equivalence item in 36 s (run 035: 58 registers undecided); stepping B on this base not yet laid out
