@@ -202,10 +202,14 @@ committed, since this README's commit builds run 033's base by default):
 
 Setup +2.07 ps at SS and hold +0.90 ps at FF (run 033: +7.59 ps and
 +7.10 ps); 81,929 cells after synthesis (run 033: 80,142); power
-77.46 mW. The project's own checks on the final database (``make
-check-floorplan``, ``make slvt-share``, ``make scan-shift``, the four-state
-simulation) and ``make views REV=a`` were not run on it. The picture is
-``runs/036_layout.png`` (``make layout-picture``).
+77.46 mW. The project's own checks on the final database, run by hand
+after the sign-off as the chain runs them (01:09 to 01:14): ``make
+scan-shift`` passed in 214 s (chain 0 of 84 flops on ``pclk``, chains 1 to
+7 of 2,546 or 2,547, each shifted and compared), ``make check-floorplan``
+``all passed``, ``make slvt-share`` passed with SLVT at 19.8% of 97,198
+cells (limit 35%; run 031: 8.4%), and ``scripts/four_state.sh``
+``four_state: PASS``. ``make views REV=a`` was not run on it. The picture
+is ``runs/036_layout.png`` (``make layout-picture``).
 
 Not done in this run
 --------------------
